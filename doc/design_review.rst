@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - 32 tracks with all 192 edges accepted at 24 lanes. The last merge falls about 30 cycles into the next window, where the labels are read, and the backlog peaks at 26 edges (46 at 28 lanes) while the lanes cannot stall.
+     - serious
+     - Union-find owns the label table until cycle 160 of W3, after the worst-case last merge near cycle 64. The queue holds ``2 * MAC_LANES - 4`` edges. Overflow and a late merge set sticky flags.
+     - ``all_edges`` (full events, threshold -128, flags and ``edge_peak`` read back); reservation table in the specification
+   * - DR-2
+     - The ring loads set B, selects B and then reloads set A, while an event that took A still reads it for up to about 86 ring cycles. The event mixes old and new weights.
+     - serious
+     - A set is guarded while selected, while presented to the core, and while the core reports it in use (current selection and the events in W1 to W3). Writes to a guarded set are dropped and counted.
+     - ``guard``
+   * - DR-3
+     - New shifts and threshold written with a new set land between an event's node pass and its edge pass.
+     - serious
+     - Each weight set carries its own four shifts and threshold (bytes 91 to 95), and one set number taken at the start of W1 fixes the event's whole network.
+     - ``set_switch``
+   * - DR-4
+     - Set 3 is programmed and ``rst_n`` alone is pulsed. The core returns to set 0 while the ring still reads back 3, and no transfer is pending to resend it.
+     - serious
+     - The core pulls the settings once per window with a four-phase handshake. Both halves return to idle on either reset, the bundles are held in registers that no reset clears, and a new request waits for the acknowledge to be low.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - DR-5
+     - With lane-to-lane weight forwarding, 22 lanes need 489 cycles against 480, and 20 or 21 lanes have no lockstep schedule.
+     - serious
+     - The weight broadcast is an equal-latency register tree, and elaboration rejects ``MAC_LANES`` outside 22 to 28.
+     - ``all_edges`` at the chosen lane count; lint at 22 and 28 lanes in CI
+   * - DR-6
+     - An event of 5 tracks. All 192 edge slots are scored, and an invalid slot with a stale index can merge two tracks through an absent one.
+     - minor
+     - Each score carries its list entry's valid bit, and only valid edges pass the threshold.
+     - ``small_events`` (1, 2, 5 and 6 tracks after a full event, threshold -128)
+   * - DR-7
+     - Functional mode, then a scan shift, then functional mode. The registers in front of the weight RAM present pattern data and write random words.
+     - minor
+     - Write and chip enables are gated with ``scan_en`` at every macro pin.
+     - scan shift simulation (own script)
+   * - R2-1
+     - A ring reset alone while the core runs on set 3. The ring's copy of the sets in use is cleared, and a weight write to set 3 in the first ring cycles after the reset is accepted while live events read set 3.
+     - serious
+     - The ring reset marks every set in use until the first complete status transfer after it. The transfers run whether or not tracks arrive.
+     - ``reset_ring``
+   * - R2-2
+     - Event 1 of three has no tracks. One reading of the plan sends eight empty-jet words, another sends nothing, and a sorter waiting for eight words from each sector stalls.
+     - serious
+     - Once the counter is phased every window is an event. A window without ``trk_first`` on cycle 0 has zero tracks and sends eight empty-jet words at the fixed latency.
+     - ``protocol`` (empty windows), ``random`` (size 0)
+   * - R2-3
+     - The ring selects set 3 and ``rst_n`` alone is pulsed, then ``trk_first`` follows at once. If the event latches its set from the old live copy on the same edge that the pulled value is applied, it uses set 0.
+     - serious
+     - The event entering W1 at a boundary takes the pulled value directly.
+     - ``reset_core``
+   * - Skew bar
+     - Raised as a minor finding on the port-register skew bar. The bar for ASAP7 is the larger of 5% of the period and 30 ps, which is 44.6 ps at 0.891 ns, so the plan's figure stands.
+     - none
+     - The clock tree aims at 30 ps for margin.
+     - sign-off ``clocks`` check

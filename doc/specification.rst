@@ -1,0 +1,192 @@
+Track-jet builder specification
+===============================
+
+The track-jet builder (``tjb``) is the per-sector clustering stage of the Level-1 trigger correlator. One flat ASAP7 hard macro takes the tracks of a phi sector, builds a six-nearest-neighbour graph, scores its edges with an INT8 network, merges the accepted edges into clusters and sends the eight highest-pT jets of every event. The correlator carries nine instances. The block runs at 1.122 GHz (0.891 ns, 28 times the 40.08 MHz bunch-crossing clock) and holds about 50,000 standard cells and five SRAM macros. What is seen at the ports and registers is in the interface note, which this document does not repeat.
+
+Event frame
+-----------
+
+Events arrive on a fixed frame of 504 cycles. A free-running window counter (0 to 503) is phased by the first ``trk_first`` after the core reset, and every window after that is an event. Each event passes through four windows at fixed offsets, so the latency never depends on the data.
+
+======  ==============================================================  ==========================================
+Window  Work on the event                                               Resources
+======  ==============================================================  ==========================================
+W0      ingest of up to 32 track words                                  track buffer write port
+W1      candidate stream, graph builder, node pass, neighbour sum       track buffer read, neighbour list (own
+                                                                        parity), MAC lanes, embedding RAM write
+W2      edge pass, threshold, union-find                                neighbour list (other parity), embedding
+                                                                        RAM read, MAC lanes, label table
+W3      end of union-find, label snapshot, jet build, sort, output      label table, track buffer read, jet output
+======  ==============================================================  ==========================================
+
+In one window the MAC lanes run the node pass of the event in W1 and then the edge pass of the event in W2, so they carry exactly one event of work (9,600 MACs) per window. Events are numbered from 0 after phasing, and event ``e`` uses track-buffer slot ``e mod 4`` and neighbour-list and embedding parity ``e mod 2``.
+
+Reservation table
+~~~~~~~~~~~~~~~~~
+
+Window cycles are those of the internal counter, one cycle after the pins. ``G`` is the number of edge groups, ``ceil(192 / MAC_LANES)``: 9 at 22 and 23 lanes, 8 at 24, 7 at 25 to 28. Every shared port has the fixed ranges below, and no two users claim one port in one cycle. The top level flags any overlap in ``STATUS.schedule_error``, which every testbench run checks.
+
+=======================  ======  ===================================  ======  ==================================
+Port                     Access  User                                 Event   Window cycles (requests)
+=======================  ======  ===================================  ======  ==================================
+track buffer             write   ingest                               W0      each word 1 cycle after arrival
+track buffer             read    candidate stream                     W1      4 to 171
+track buffer             read    jet build                            W3      176 to 207
+weight RAM               read    set parameters (word 11)             W1      30
+weight RAM               read    weight sequencer, node pass          W1      44 to 127
+weight RAM               read    weight sequencer, edge pass          W2      116 to 519 (wraps to 15 of the
+                                                                              next window at 22 and 23 lanes)
+weight RAM               write   ring station, unguarded sets         any     any ``ring_clk`` cycle
+neighbour list, parity   write   graph builder                        W1      52 to 199
+of W1
+neighbour list, parity   read    neighbour sum                        W1      208 to 439
+of W1
+neighbour list, parity   read    edge operand loader                  W2      84 to 479
+of W2
+embedding RAM, W1 half   write   neighbour sum                        W1      208 to 479
+embedding RAM, W2 half   read    edge operand loader                  W2      84 to 479
+MAC lanes                        node pass, groups 0 and 1            W1      56 to 127
+MAC lanes                        edge pass, groups 0 to G-1           W2      128 + 44g to 171 + 44g
+label table                      union-find                           W2-W3   first edge (170 of W2 or later)
+                                                                              to 159 of W3
+label table                      snapshot and clear                   W3      160
+jet output registers             jet sort                             W3      loaded at 254 to 261
+=======================  ======  ===================================  ======  ==================================
+
+The candidate stream is the only reader of the track buffer in W1. It reads eight pre-pass rows (0 to 7) at cycles 4 to 11, and then four passes of 32 rows, pass p at cycles ``12 + 40p + j`` for row j. Read data reach the distance lanes and the MAC array four cycles after the request (three in the wrapper, one broadcast register). The MAC lanes take their node-pass operands from this stream: group 0 (nodes 0 to MAC_LANES-1) from pass 0, at cycles 16 to 47, and group 1 from pass 1, at cycles 56 to 87. Group 1 starts at cycle 92.
+
+The union-find must be done before the snapshot at cycle 160 of W3. With every one of the 192 edges accepted, the first edge reaches the queue at about cycle 176 of W2 and the last merge ends 384 cycles of union-find work later, near cycle 64 of W3, which leaves about 95 cycles of margin at any lane count. The next event's first edge can't arrive before cycle 170, after the clear at 160.
+
+Latency
+~~~~~~~
+
+The first jet word is loaded into the output register at W3 cycle 254 and is on the pins one cycle later. Counting the pin register at the input, the first jet word is on the pins 1,768 cycles after the first track word and the last at 1,775. The latency is therefore 1,775 cycles for every event, 241 cycles inside the 2,016 allowed.
+
+Units
+-----
+
+================  ================================================================  ====================
+Module            Function                                                          Clock
+================  ================================================================  ====================
+``tjb_ingest``    pin registers, stream decode, protocol checks, track-buffer       ``clk``
+                  writes, error counters
+``tjb_frame``     window counter, phasing, per-window event valid, slot and track   ``clk``
+                  count
+``tjb_graph``     candidate stream, eight ``tjb_dist_lane``, neighbour-list writes  ``clk``
+``tjb_mac_array`` ``MAC_LANES`` ``tjb_mac_lane``, weight sequencer and broadcast,   ``clk``
+                  node operand capture, edge operand loader, score chain,
+                  threshold
+``tjb_aggregate`` 32 x 48-bit node-embedding register file, neighbour sum,          ``clk``
+                  embedding RAM writes
+``tjb_union_find`` edge queue, 32 x 5-bit label table, snapshot                     ``clk``
+``tjb_jet_build`` per-label pT sum, track count and leading track                   ``clk``
+``tjb_jet_sort``  eight-entry insertion sort, jet output registers                  ``clk``
+``tjb_config``    core half of the settings transfer, per-window set numbers,       ``clk``
+                  status bundle
+``tjb_ring``      ring station, registers, guard, weight writes                     ``ring_clk``
+================  ================================================================  ====================
+
+The memories, clock gates and synchronizers sit behind the wrappers ``tjb_trk_buf``, ``tjb_nl_ram``, ``tjb_emb_ram``, ``tjb_wt_ram``, ``tjb_clock_gate`` and ``tjb_sync``.
+
+Graph builder
+~~~~~~~~~~~~~
+
+Each distance lane holds one query track while the candidates of the event stream past. Lane q serves track ``8p + q`` in pass p. It loads its next query from the stream as row ``8(p + 1) + q`` passes in pass p, and its first from the pre-pass. The datapath is subtract, square, add, and compare with insert, in four stages, and the sorted six-entry list is written to the neighbour-list RAM after the pass. A candidate enters only when its distance is strictly smaller than an entry, so of equal distances the lower index stays first, and rows at or above the event's track count and the query itself are skipped.
+
+The neighbour-list word holds the six 5-bit indices (entry k at bits ``5k + 4`` to ``5k``) and the valid mask (entry k at bit ``30 + k``). Invalid entries hold index 0, and bits 45 to 36 are zero.
+
+Edge scorer
+~~~~~~~~~~~
+
+The MAC lanes run in lockstep. Every lane does one signed 8 x 8 multiply and a 20-bit accumulate per cycle, and all lanes use the same weight in the same cycle. A lane's pipeline is operand select, multiply, accumulate and requantize, and a neuron's bias enters as the accumulator's start value (bias x 256).
+
+* Node pass. One lane per node computes the six embedding outputs from the six features, o-major (36 MACs per group, bias at the first MAC of each neuron). Two groups cover 32 nodes at any lane count from 22 to 28.
+* Neighbour sum. ``tjb_aggregate`` keeps the node embeddings of the W1 event in a register file, adds each node's and those of its valid neighbours one per cycle, requantizes and writes the result to the embedding RAM.
+* Edge pass. One lane per edge runs the 10-input, 4-hidden network, 40 hidden MACs followed by the 4 score MACs, in a group of 44 cycles with no bubble. Edge ``e = 6i + k`` (query i, list entry k) runs in group ``e / MAC_LANES`` on lane ``e mod MAC_LANES``, and slots beyond edge 191 are invalid.
+* Operand loading. Each lane has a next-operand bank that the loader fills during the group before, from the embedding RAM (``g[i]`` once per query, ``g[j]`` once per edge) and the neighbour-list RAM. At 28 lanes a group needs at most 34 reads in its 44 cycles. Group 0 is loaded during cycles 84 to 127.
+* Scores leave the lanes at the end of each group on a lane-to-lane shift chain toward the back end, each with its edge (i, j) and its list entry's valid bit. An edge passes on only when it is valid and its score is above the threshold, and only when the W2 event is a real event.
+
+The weight broadcast is an equal-latency register tree (one register at the RAM and one per group of six lanes), so every lane gets the same weight in the same cycle. Lane-to-lane forwarding would skew the lanes by ``MAC_LANES - 1`` cycles and break the schedule below 24 lanes. With whole node and edge jobs in lockstep, the lane budget is ``72 + 44G`` cycles per window, which fits 504 for 22 to 28 lanes. The top level rejects ``MAC_LANES`` outside 22 to 28 at elaboration.
+
+Union-find
+~~~~~~~~~~
+
+Accepted edges enter a queue, because the lanes cannot stall. An edge (i, j) takes two cycles: the first reads both labels and takes the smaller, and the second compares all 32 labels with the larger and writes the smaller into every match. The next edge is read only after the write. The queue depth follows the lane count, ``2 * MAC_LANES - 4`` entries, because the lanes deliver ``MAC_LANES`` edges per 44 cycles and union-find retires 22. With every edge accepted the backlog peaks at 11 entries at 22 lanes, 26 at 24 and 37 at 26, and reaches 48 at 28 lanes, where a queue of ``2 * MAC_LANES - 8`` entries overflowed in the union-find unit test. At cycle 160 of W3 the jet builder takes a copy of the 32 labels and the table returns to ``label[i] = i``.
+
+Jets
+~~~~
+
+The jet builder reads the W3 event's tracks (cycles 176 to 207), adds each track's pT to its label's sum, counts it and keeps the leading track. The sorter then takes the labels in ascending order and inserts each cluster into an eight-entry list when its sum is strictly greater than an entry's, so of equal sums the lower label stays first. The eight words leave on consecutive cycles.
+
+Memories
+--------
+
+=============  =====================  =================================================  ========================
+Instance       Macro                  Use                                                Clocks
+=============  =====================  =================================================  ========================
+``u_trk_buf``  ``fakeregfile_128x64`` track buffer, 4 events x 32 tracks (row            write and read on
+                                      ``32 * slot + index``)                             ``clk``
+``u_nl_ram0``  ``fakeram_32x46``      neighbour lists of even events                     ``clk``
+``u_nl_ram1``  ``fakeram_32x46``      neighbour lists of odd events                      ``clk``
+``u_emb_ram``  ``fakeregfile_64x64``  neighbour sums, 2 events x 32 (row                 write and read on
+                                      ``32 * parity + index``)                           ``clk``
+``u_wt_ram``   ``fakeregfile_128x64`` weights, 8 sets of 16 words                        write on ``ring_clk``,
+                                                                                         read on ``clk``
+=============  =====================  =================================================  ========================
+
+Each wrapper registers every address, data and enable in flops beside the macro and registers the read data beside it, so a read takes three cycles from request to data. The macros give read data 218 ps after the clock and have only a typical view, so their timing carries a 10% derate. Write and chip enables are ANDed with ``not scan_en`` at the macro pins (on the single-port neighbour-list RAMs the chip enable, which also qualifies the write), so a scan shift never writes a memory and the weights survive it. For IR analysis each macro draws 2 mW.
+
+The embedding-RAM word holds ``g[i][o]`` at bits ``8o + 7`` to ``8o`` (o = 0 to 5), and bits 63 to 48 are zero.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========================  =====================  ===========
+Clock          Period                       Uncertainty (setup,    Source
+                                            hold)
+=============  ===========================  =====================  ===========
+``clk``        0.891 ns                     27 ps, 8 ps            ``clk``
+``ring_clk``   10 ns, asynchronous to clk   300 ps, 10 ps          ``ring_clk``
+=============  ===========================  =====================  ===========
+
+* The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5 ns (200 MHz) and ``scan_en`` is 1 by case analysis.
+* ``rst_n`` and ``ring_rst_n`` are each synchronized in their own domain by a ``tjb_sync`` and then drive synchronous resets through one registered fan-out stage per unit.
+* The core pulls the ring-side settings once per window with a four-phase request and acknowledge. The request carries the status, held in a register that is loaded only when the request is raised and that no reset clears, so a reset of the other side never changes data in flight. The acknowledge data is held the same way on the ring side. The core raises a new request only when the acknowledge is low, and each side drops its half on its own reset, so the two sides come back in step after any reset.
+* Clock gates (``ICGx1_ASAP7_75t_L`` in ``tjb_clock_gate``) sit on every MAC lane, every distance lane and the large register files, with the test enable tied to ``scan_en``.
+* Full scan uses eight chains. Chains 0 to 6 hold the core-clock flops, stitched by location, and chain 7 holds the ring-clock flops, so no chain mixes clocks. The scan ports stand in the RTL with the outputs tied low, and are stitched in the layout.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==============  =====================================================
+Crossing                         Scheme          Notes
+===============================  ==============  =====================================================
+``rst_n`` to ``clk``             synchronizer    two flops, then the fan-out stage
+``ring_rst_n`` to ``ring_clk``   synchronizer    two flops, then the fan-out stage
+request, core to ring            synchronizer    two flops
+status bundle, core to ring      qualified       captured on the synchronized rising request
+acknowledge, ring to core        synchronizer    two flops
+settings bundle, ring to core    qualified       captured on the synchronized rising acknowledge
+weight RAM                       none            written on ``ring_clk``, read on ``clk``, kept apart
+                                                 by the set guard
+===============================  ==============  =====================================================
+
+Floorplan
+---------
+
+The outline is an L: a bounding box of about 1.6 to 1 with the north-east corner, 30% of the width and 40% of the height, notched for the link-receive block's SerDes macro. The notch holds no rows, cells, wires or supply straps. The L's area is ``1 - 0.3 x 0.4 = 0.88`` of the box. At the planned 54% utilization of the L and the first area estimate, the box is about 190 x 118 um. The outline is fixed from the synthesized area at RTL freeze.
+
+* The north-west leg holds the ring station at the west edge and the front end toward the notch: ingest at the notch's inner vertical edge (where the track pins are), the track buffer, the two neighbour-list RAMs, the eight distance lanes and the neighbour sum.
+* The south leg holds the MAC lanes as vertical strips from the west end eastward. The weight and embedding RAMs sit at the middle of the array's north side, so each broadcast runs half the array each way.
+* The back end (score chain exit, union-find, jet build, sort and output registers) sits at the east end of the south leg under the notch, above the jet pins on the south edge.
+* Macro pins (all on one edge, on M4) face the logic that they serve, with a 2 um halo.
+* The slice script places every register of the MAC lanes and distance lanes on a site computed from its RTL name (lane index to strip, bit index to row, pipeline stage to column). At least 95% must stay within 2 um of their sites after routing.
+* Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins. Static IR drop must stay within 3% per rail.
+
+Timing budgets
+--------------
+
+* Track input 400 ps and jet output 355 ps, counted from the mean clock arrival at the port registers, and 5 ns each way on the ring.
+* Port registers must have clock arrivals within 44.6 ps of their mean (the larger of 5% of the period and 30 ps). The tree aims at 30 ps.
+* Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+* SLVT is limited to 25% of the cells.
