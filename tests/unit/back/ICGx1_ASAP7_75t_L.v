@@ -1,0 +1,22 @@
+// Test-only model of the kit's low-Vt clock gate, which has no Verilog view in the kit.
+module ICGx1_ASAP7_75t_L (
+    input  CLK,
+    input  ENA,
+    input  SE,
+    output GCLK
+);
+
+    reg enable_latch;
+
+    // ENABLE LATCH, OPEN WHILE THE CLOCK IS LOW
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
