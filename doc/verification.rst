@@ -1,0 +1,110 @@
+Verification plan
+=================
+
+The track-jet builder is verified at its ports against a bit-exact reference model written from the interface note. The testbench (``tb/tjb_tb.sv``) drives the track stream, the register ring and both resets, and checks every output in every cycle. It never looks inside the design. Everything that it drives and expects is written beforehand by ``tests/gen_cases.py`` into ``tests/cases/``, so the bench itself holds no knowledge of the function.
+
+Reference model
+---------------
+
+``model/tjb_model.py`` follows the Function, Clusters and jets and Jet stream sections of the interface note step by step: the neighbour graph with the phi wrap and strict-less insertion, the six features, requantization with round-half-up and saturation, the node embedding, the neighbour sum, the edge network, the threshold, connected components labeled by the lowest index, and the jets sorted by summed pT with ties to the lower label. It also packs and unpacks the weight-set byte layout. It uses the Python standard library only.
+
+``tests/test_model.py`` checks the model on hand-worked cases: phi at the wrap, equal distances, equal pT sums between clusters, equal pT inside a cluster, saturation, round-half-up at .5, shift 0 and 15, thresholds of -128 and 127, the largest dR squared and pT sum, the byte positions of a weight set, and events of zero and one track. Each of these tests was seen to fail on a model with the matching fault (``<=`` for ``<`` in the list insertion or the leading track, rounding down, ``>=`` for the threshold, a wrong wrap offset, the label order reversed).
+
+.. code-block:: sh
+
+   python3 -m unittest tests.test_model
+   python3 tests/gen_cases.py            # rewrites tests/cases
+   python3 tests/gen_cases.py --check    # fails if tests/cases differs
+
+Case generator
+--------------
+
+For each run the generator writes the track commands (words, resets, random words), the ring commands (words with the value a read must return, words that a reset must drop, resets, random words) and the expected jet bursts with the cycle of each first word. The format is given at the top of the generator. Every run has a fixed seed, so the files are reproducible.
+
+The expected results come from a transaction-level predictor in the generator. It follows the frame, the protocol rules in their stated order, the settings transfer at window cycle 8, the set guard and the register map. Where the interface note leaves an outcome to timing that the pins can't fix, the predictor keeps every possible outcome:
+
+* An event whose set can't be fixed (a reset during a settings transfer, or a ``CTRL.set`` write that meets a transfer) gets two expected jet lists, computed with each possible set. The bench accepts either list, but not a mix of the two within one event. The generator stops with an error if an event could have three results, or if a weight write, a ``STATUS`` or ``ERRORS`` read, or ``jet_enable`` would depend on such timing.
+* ``STATUS`` and ``ERRORS`` are read only in the quiet part of a window (window cycles 210 to 500), where they hold the values of that window's transfer. Fields that are still open there (``edge_peak`` once an edge has been accepted) are masked in the compare.
+
+Testbench
+---------
+
+The bench is built by ``verilator --binary --timing`` and runs from the project's root with ``+test=NAME``, ``+seed=N`` and ``+period_ns``. ``clk`` runs at ``+period_ns`` and ``ring_clk`` at 10 ns with its first rising edge at 3.217 ns, so the two clocks never share a phase. Inputs change on the falling edge of their clock. Both resets are held from time zero until the first commands release them.
+
+In every ``clk`` cycle from cycle 8 the bench checks:
+
+* Inside a burst (the cycles from 1,768 to 1,775 after the event's ``trk_first`` word), ``jet_valid`` is high, ``jet_first`` marks the first word, ``jet_last`` the eighth and ``jet_data`` equals the expected word.
+* Outside a burst, ``jet_valid``, ``jet_first`` and ``jet_last`` are low. A window without an event still gives eight empty-jet words, and a disabled or reset event gives none.
+
+In every ``ring_clk`` cycle from cycle 5 the bench checks that each ring word comes back exactly two cycles after it was sampled, with ``done`` set and ``hops`` zero when it was served, ``hops`` one less when it passed, unchanged when ``done`` was already set, and with the expected read data. ``ring_out_valid`` must be low in every other cycle, including while ``ring_rst_n`` is low.
+
+A run passes when its last line is ``BENCH PASS``. Each mismatch prints a ``BENCH FAIL`` line with the burst, the cycle of its event, the word, the expected and the received value. A watchdog ends a run that passes its last cycle by 3,000 cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Content
+     - Finding
+   * - ``+test=workload``
+     - Ten full 32-track events every 504 cycles with a physics-like edge network, prints ``FIGURE event_interval_cycles``, ``FIGURE latency_cycles`` and ``FIGURE latency_spread_cycles``. It gives the activity for power.
+     -
+   * - ``+test=random``
+     - Every event size from 0 to 32, clusters at the phi wrap, equal distances and a tie at the sixth list entry, equal pT sums of single tracks (threshold 127) and of four groups of eight (threshold -128), three sets.
+     - R2-2 (size 0)
+   * - ``+test=all_edges``
+     - Six full events back to back with every edge accepted. Prints ``FIGURE edge_peak`` and fails on ``edge_overflow``.
+     - DR-1, DR-5
+   * - ``+test=guard``
+     - Weight writes during traffic to the active set, to the set just presented, to sets of events in their second to fourth window, to a set just released and to free sets, followed by events that use the sets written. ``dropped_writes`` is read back.
+     - DR-2
+   * - ``+test=set_switch``
+     - Three sets with their own shifts and thresholds, switched every two events, and two ``CTRL`` writes back to back across a window boundary.
+     - DR-3
+   * - ``+test=reset_core +seed=1``
+     - ``rst_n`` alone at 8 cycles from a random start state, in a quiet part of a window with the ring on set 3 followed at once by ``trk_first`` (the event must use set 3), and then swept over window cycles 7 to 103 in steps of 8 during traffic. Track words during the reset and at the first three edges after it must be ignored and not counted.
+     - DR-4, R2-3
+   * - ``+test=reset_ring +seed=2``
+     - ``ring_rst_n`` alone at 4 cycles from a random ring state, once while events run on set 3 followed at once by weight writes to sets 3 and 6 (dropped and counted, the sets unchanged), and then swept over window cycles 6 to 111 in steps of 7, each with ring words during and just after the reset and a read at the fourth edge.
+     - DR-4, R2-1
+   * - ``+test=reset_both +seed=3``
+     - Both resets at their minimum lengths from a random start state, swept over window cycles 7 to 106 in steps of 9, alternately starting together and with the ring reset 60 cycles ahead.
+     - DR-4
+   * - ``+test=small_events``
+     - Events of 1, 2, 5, 6 and 7 tracks, each after a full event, with every edge accepted.
+     - DR-6
+   * - ``+test=protocol``
+     - Every protocol error (words before phasing, missing ``trk_first``, missing ``trk_last``, the 33rd and 34th words, ``trk_first`` off the frame inside and outside an event, words outside an event), the 8-bit wrap of ``valid_outside``, words without ``trk_valid``, windows without words, and a one-track event. ``ERRORS0`` and ``ERRORS1`` are read twice.
+     - R2-2
+   * - ``+test=registers``
+     - ``ID``, ``CTRL`` fields, ``WADDR``, ``WDATA_LO`` and ``WDATA_HI`` written and read apart, ``WADDR`` auto-increment and the wrap from 127 to 0, unlisted addresses, writes to read-only registers, hop counts from 1 to 63, ``done`` words, and a ring word in every cycle back to back. The first ``trk_first`` falls at window cycle 300 of the free-running counter.
+     -
+   * - ``+test=stream``
+     - Gaps between track words up to the end of the window, reserved bits set, extreme field values, 32 identical tracks, a set with shift 0 that saturates every layer, a set with shift 15 and biases on the rounding boundary, ``jet_enable`` off for two events, and idle windows.
+     -
+
+DR-7 (memory writes during a scan shift) is covered by the scan shift simulation, not by this bench. Every run also reads ``STATUS`` at its end and expects ``edge_overflow`` and ``schedule_error`` to be 0. The twelve runs take about 2.5 seconds together on the RTL.
+
+Readings of the interface note
+------------------------------
+
+The bench relies on these readings, which the RTL must share:
+
+* A ring word sampled at a rising edge of ``ring_clk`` is on ``ring_out`` after the second rising edge that follows.
+* After a reset rises, words sampled at the first three rising edges are dropped without output. Words sampled from the second rising edge after a reset falls are dropped as well, so the bench sends none there that it expects back.
+* ``jet_first`` and ``jet_last`` are low whenever ``jet_valid`` is low.
+* The free-running counter starts within a few cycles of the end of the core reset, three cycles after ``rst_n`` rises. The predictor keeps every ring access that depends on a settings transfer more than 25 cycles before and 220 cycles after the transfer's request.
+* After the core reset, the first transfer may miss its window if the ring still holds the acknowledge of a transfer that the reset cut. The next event then uses set 0 or the ring's set, and the bench accepts either.
+
+Weaknesses
+----------
+
+* ``jet_data`` and ``ring_out_data`` are not checked while their valid is low, and unlisted bits of ``CTRL``, ``WADDR``, ``STATUS`` and ``ERRORS1`` are not checked, because the interface note does not define them.
+* ``scan_out`` is not checked, because it is tied low in the RTL but carries the chains in the final netlist.
+* ``edge_peak`` is checked only while it must be 0, and printed in ``all_edges``. Its value under load depends on the lane count.
+* ``WDATA_HI`` is not read back after a dropped write, and the register map is not read while ``ring_rst_n`` is low.
+* Events whose set depends on reset timing are checked against two results, which is weaker than one. About one event in each reset cell is of this kind.
