@@ -19,7 +19,7 @@ W2      edge pass, threshold, union-find                                neighbou
 W3      end of union-find, label snapshot, jet build, sort, output      label table, track buffer read, jet output
 ======  ==============================================================  ==========================================
 
-In one window the MAC lanes run the node pass of the event in W1 and then the edge pass of the event in W2, so they carry exactly one event of work (9,600 MACs) per window. Events are numbered from 0 after phasing, and event ``e`` uses track-buffer slot ``e mod 4`` and neighbour-list and embedding parity ``e mod 2``.
+In one window the MAC lanes run the node pass of the event in W1 and then the edge pass of the event in W2, so they carry exactly one event of work (9,600 MACs) per window. Until the counter is phased, the scheduled units see a window cycle that matches no entry of the reservation table, so no job starts before phasing and none runs on into the first window. Events are numbered from 0 after phasing, and event ``e`` uses track-buffer slot ``e mod 4`` and neighbour-list and embedding parity ``e mod 2``.
 
 Reservation table
 ~~~~~~~~~~~~~~~~~
