@@ -24,7 +24,7 @@ In one window the MAC lanes run the node pass of the event in W1 and then the ed
 Reservation table
 ~~~~~~~~~~~~~~~~~
 
-Window cycles are those of the internal counter, one cycle after the pins. ``G`` is the number of edge groups, ``ceil(192 / MAC_LANES)``: 9 at 22 and 23 lanes, 8 at 24, 7 at 25 to 28. Every shared port has the fixed ranges below, and no two users claim one port in one cycle. The top level flags any overlap in ``STATUS.schedule_error``, which every testbench run checks.
+Window cycles are those of the internal counter, one cycle after the pins. ``G`` is the number of edge groups, ``ceil(192 / MAC_LANES)``: 9 at 22 and 23 lanes, 8 at 24 to 27, 7 at 28. Every shared port has the fixed ranges below, and no two users claim one port in one cycle. The top level flags any overlap in ``STATUS.schedule_error``, which every testbench run checks.
 
 =======================  ======  ===================================  ======  ==================================
 Port                     Access  User                                 Event   Window cycles (requests)

@@ -1,6 +1,6 @@
 // Track-jet builder top level: units, memories, resets and port arbitration.
 module tjb #(
-    parameter integer MAC_LANES = 24
+    parameter integer MAC_LANES = 22
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -48,7 +48,7 @@ module tjb_emb_ram (
     wire       clk_read;
 
     always @(posedge clk) begin
-        read_done <= read_request & !scan_en;
+        read_done <= read_request;
     end
 
     tjb_clock_gate u_gate_read (

@@ -38,6 +38,7 @@ module tjb_mac_array #(
     // WEIGHT SEQUENCER
     wire        root_bank_move;
     wire        root_lane_enable;
+    wire        root_chain_enable;
     wire        root_turn;
     wire [12:0] root_pick;
     wire [7:0]  root_weight;
@@ -62,6 +63,7 @@ module tjb_mac_array #(
         .shift_sum         (shift_sum),
         .root_bank_move    (root_bank_move),
         .root_lane_enable  (root_lane_enable),
+        .root_chain_enable (root_chain_enable),
         .root_turn         (root_turn),
         .root_pick         (root_pick),
         .root_weight       (root_weight),
@@ -113,6 +115,7 @@ module tjb_mac_array #(
     // from the root, and keeps each broadcast net inside its group.
     wire [GROUPS-1:0]    group_bank_move;
     wire [GROUPS-1:0]    group_lane_enable;
+    wire [GROUPS-1:0]    group_chain_enable;
     wire [GROUPS-1:0]    group_turn;
     wire [13*GROUPS-1:0] group_pick;
     wire [8*GROUPS-1:0]  group_weight;
@@ -135,6 +138,7 @@ module tjb_mac_array #(
 
             reg             bank_move_q;
             reg             lane_enable_q;
+            reg             chain_enable_q;
             reg             turn_q;
             reg [12:0]      pick_q;
             reg [7:0]       weight_q;
@@ -149,9 +153,13 @@ module tjb_mac_array #(
             reg [WIDTH-1:0] low_q;
             reg [WIDTH-1:0] high_q;
 
+            // The copies of all groups have the same inputs. Keep them apart, or
+            // synthesis merges them into one register whose nets span the array.
+            (* keep *)
             always @(posedge clk) begin
                 bank_move_q   <= root_bank_move;
                 lane_enable_q <= root_lane_enable;
+                chain_enable_q <= root_chain_enable;
                 turn_q        <= root_turn;
                 pick_q        <= root_pick;
                 weight_q      <= root_weight;
@@ -169,6 +177,7 @@ module tjb_mac_array #(
 
             assign group_bank_move[group]             = bank_move_q;
             assign group_lane_enable[group]           = lane_enable_q;
+            assign group_chain_enable[group]          = chain_enable_q;
             assign group_turn[group]                  = turn_q;
             assign group_pick[13 * group +: 13]       = pick_q;
             assign group_weight[8 * group +: 8]       = weight_q;
@@ -214,6 +223,7 @@ module tjb_mac_array #(
                 .load_valid     (group_valid[GROUP]),
                 .bank_move      (group_bank_move[GROUP]),
                 .lane_enable    (group_lane_enable[GROUP]),
+                .chain_enable   (group_chain_enable[GROUP]),
                 .turn           (group_turn[GROUP]),
                 .pick           (group_pick[13 * GROUP +: 13]),
                 .weight         (group_weight[8 * GROUP +: 8]),

@@ -10,6 +10,7 @@ module tjb_mac_lane (
     input  wire        load_valid,
     input  wire        bank_move,
     input  wire        lane_enable,
+    input  wire        chain_enable,
     input  wire        turn,
     input  wire [12:0] pick,            // one-hot: x[0..9], then result bytes 0..2
     input  wire [7:0]  weight,          // one cycle ahead of the multiply
@@ -29,6 +30,7 @@ module tjb_mac_lane (
     wire clk_high;
     wire clk_bank;
     wire clk_lane;
+    wire clk_chain;
     wire clk_result;
 
     tjb_clock_gate u_gate_low (
@@ -57,6 +59,13 @@ module tjb_mac_lane (
         .enable    (lane_enable),
         .scan_en   (scan_en),
         .gated_clk (clk_lane)
+    );
+
+    tjb_clock_gate u_gate_chain (
+        .clk       (clk),
+        .enable    (chain_enable),
+        .scan_en   (scan_en),
+        .gated_clk (clk_chain)
     );
 
     tjb_clock_gate u_gate_result (
@@ -169,7 +178,7 @@ module tjb_mac_lane (
     reg [4:0] s5_neighbour;
     reg       s5_valid;
 
-    always @(posedge clk_lane) begin
+    always @(posedge clk_chain) begin
         if (turn) begin
             s0_query     <= s0_next_query;
             s0_neighbour <= s0_next_neighbour;
@@ -177,7 +186,7 @@ module tjb_mac_lane (
         end
     end
 
-    always @(posedge clk_lane) begin
+    always @(posedge clk_chain) begin
         s5_score     <= turn ? s4_result[6:0] : chain_in[17:11];
         s5_query     <= turn ? s0_query : chain_in[10:6];
         s5_neighbour <= turn ? s0_neighbour : chain_in[5:1];

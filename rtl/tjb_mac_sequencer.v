@@ -13,6 +13,7 @@ module tjb_mac_sequencer #(
     output wire [3:0]  shift_sum,
     output reg         root_bank_move,
     output reg         root_lane_enable,
+    output reg         root_chain_enable,
     output reg         root_turn,
     output reg  [12:0] root_pick,
     output reg  [7:0]  root_weight,
@@ -37,8 +38,8 @@ module tjb_mac_sequencer #(
 
     localparam [6:0] NODE_FIRST_BYTE = 7'd1;
     localparam [6:0] EDGE_FIRST_BYTE = 7'd43;
-    localparam integer TAIL = MAC_LANES + 6;
-    localparam [5:0] TAIL_CYCLES = TAIL[5:0];
+    localparam integer CHAIN_SHIFTS = MAC_LANES - 1;
+    localparam [4:0] CHAIN_CYCLES = CHAIN_SHIFTS[4:0];
 
     localparam [1:0] KIND_NODE   = 2'd0;
     localparam [1:0] KIND_HIDDEN = 2'd1;
@@ -89,7 +90,6 @@ module tjb_mac_sequencer #(
     reg [2:0] issue_neuron;
     reg [3:0] issue_step;
     reg [6:0] byte_pointer;
-    reg [5:0] tail_count;
 
     wire       score_neuron = issue_edge & (issue_neuron == 3'd4);
     wire [3:0] last_step = !issue_edge ? 4'd5 : (score_neuron ? 4'd3 : 4'd9);
@@ -141,17 +141,6 @@ module tjb_mac_sequencer #(
             byte_pointer <= byte_pointer + 7'd2;
         end else if (issue_run) begin
             byte_pointer <= byte_pointer + 7'd1;
-        end
-    end
-
-    // The lanes stay clocked after the last step until the last score has left the chain.
-    always @(posedge clk) begin
-        if (rst) begin
-            tail_count <= 6'd0;
-        end else if (issue_run & issue_edge & pass_done) begin
-            tail_count <= TAIL_CYCLES;
-        end else if (tail_count != 6'd0) begin
-            tail_count <= tail_count - 6'd1;
         end
     end
 
@@ -294,11 +283,27 @@ module tjb_mac_sequencer #(
     wire [12:0] node_pick = 13'd1 << d3_step;
     wire [12:0] score_pick = (d3_step == 4'd0) ? 13'h1000 : ((d3_step == 4'd1) ? 13'h0800 : 13'h0400);
 
+    // CHAIN GATE
+    // The chain is clocked from each turn until the last lane's entry has left.
+    wire       next_turn = edge_begin_line[6] | edge_end_line[6];
+    reg  [4:0] chain_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            chain_count <= 5'd0;
+        end else if (next_turn) begin
+            chain_count <= CHAIN_CYCLES;
+        end else if (chain_count != 5'd0) begin
+            chain_count <= chain_count - 5'd1;
+        end
+    end
+
     // ROOT REGISTERS
     always @(posedge clk) begin
         if (rst) begin
             root_bank_move <= 1'b0;
             root_lane_enable <= 1'b0;
+            root_chain_enable <= 1'b0;
             root_turn <= 1'b0;
             root_pick <= 13'd0;
             root_first <= 1'b0;
@@ -307,8 +312,9 @@ module tjb_mac_sequencer #(
             node_load <= 2'd0;
         end else begin
             root_bank_move <= d2_valid & d2_group_start;
-            root_lane_enable <= d3_valid | (tail_count != 6'd0);
-            root_turn <= edge_begin_line[6] | edge_end_line[6];
+            root_lane_enable <= d3_valid | d4_valid | d5_valid;
+            root_chain_enable <= next_turn | (chain_count != 5'd0);
+            root_turn <= next_turn;
             root_pick <= !d3_valid ? 13'd0 : (d3_score ? score_pick : node_pick);
             root_first <= d4_valid & d4_first;
             root_last <= d6_valid & d6_last;
