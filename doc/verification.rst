@@ -89,6 +89,45 @@ Runs
 
 DR-7 (memory writes during a scan shift) is covered by the scan shift simulation, not by this bench. Every run also reads ``STATUS`` at its end and expects ``edge_overflow`` and ``schedule_error`` to be 0. The twelve runs take about 2.5 seconds together on the RTL.
 
+Mutants
+-------
+
+The sign-off mutants check runs every one of the twelve runs on each drawn mutant. We ran the default draw and the draw of seed 2.
+
+=======  ===========================  ===============================
+Draw     All modules (bar 26 of 30)   Control logic (bar 14 of 20)
+=======  ===========================  ===============================
+default  28 of 30 caught              19 of 20 caught
+seed 2   29 of 30 caught              19 of 20 caught
+=======  ===========================  ===============================
+
+Every survivor was rerun on all twelve runs from the command file that the check leaves, and every run passed. None of them can be seen at a port, so no stimulus can catch them and they are kept as known survivors. The design is not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Mutant
+     - Change
+     - Why no port sees it
+   * - default 14
+     - ``tjb_aggregate.v`` line 137, ``r3_phase == 3'd0`` stuck at 1, so ``neighbour_list`` loads in every cycle of a node instead of only the first
+     - Only the neighbour sum reads the neighbour-list RAM of the W1 parity, once per node, and the RAM keeps its read data until the next read. The register therefore reloads the same list in the other six cycles.
+   * - default 21
+     - ``tjb_ingest.v`` line 32, ``pin_data[62]`` inverted
+     - Bit 62 is a reserved bit of the track word. It is stored in the track buffer, but no unit reads bits 63 to 50 of a buffer word.
+   * - default 101
+     - ``tjb_mac_sequencer.v`` line 123, ``issue_step`` also counts while ``issue_run`` is low
+     - The step counter is cleared at the start of every node pass, and while the sequencer is idle every use of the count is masked by the valid bits of the step pipeline.
+   * - seed 2, 3
+     - ``tjb_mac_sequencer.v`` line 140, ``byte_pointer`` also advances by two while ``issue_run`` is low
+     - The pointer is reloaded at the start of every node pass. While idle it only drives the weight-RAM address without a read enable and a weight byte that no lane takes, because every lane is disabled.
+   * - seed 2, 107
+     - ``tjb_mac_sequencer.v`` line 297, bit 0 of ``chain_count - 5'd1`` stuck at 1, so the score chain stays clocked after the first turn
+     - The chain exit is read only while the chain is still shifting the entries of the last load, and the edge tags load only at a turn. The extra shifts after the drain move only empty entries, which are loaded over at the next turn.
+
+Two of these verdicts rest on timing inside the block: the list data for mutant 14 and the drain window for mutant 107. We checked both with a temporary probe on the unmutated RTL over all twelve runs. The list data never changed between the first and the last cycle of a node (about 64,800 cycles checked), and no drain cycle followed a cycle in which the exit lane's chain was held (about 66,000 cycles checked). The probe reported changes in both counts when its conditions were moved by one cycle, which shows that it can fail. The probe looks inside the design, so it is not part of the bench and is not kept.
+
 Readings of the interface note
 ------------------------------
 
@@ -108,3 +147,4 @@ Weaknesses
 * ``edge_peak`` is checked only while it must be 0, and printed in ``all_edges``. Its value under load depends on the lane count.
 * ``WDATA_HI`` is not read back after a dropped write, and the register map is not read while ``ring_rst_n`` is low.
 * Events whose set depends on reset timing are checked against two results, which is weaker than one. About one event in each reset cell is of this kind.
+* The verdict on mutant 14 of the default draw assumes that the neighbour-list macro keeps its read data while it is not read, as the behavioural model in ``models/`` does. A macro that changes its output between reads would make that mutant visible, and the bench would then need a case for it.
