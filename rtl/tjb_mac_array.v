@@ -200,7 +200,7 @@ module tjb_mac_array #(
 
     genvar lane;
     generate
-        for (lane = 0; lane < MAC_LANES; lane = lane + 1) begin : gen_lane
+        for (lane = 0; lane < MAC_LANES; lane = lane + 1) begin : g_lane
             localparam integer GROUP = lane / GROUP_LANES;
 
             wire [17:0] chain_in;
