@@ -187,6 +187,7 @@ Timing budgets
 --------------
 
 * Track input 400 ps and jet output 355 ps, counted from the mean clock arrival at the port registers, and 5 ns each way on the ring.
+* Scan ports: 300 ps each way in ``func`` and 2 ns in ``shift`` (40% of the 5 ns shift period), against ``clk`` for chains 0 to 6 and ``ring_clk`` for chain 7. In ``shift`` the track and jet budgets stay at 400 and 355 ps and the ring budgets are 2 ns.
 * Port registers must have clock arrivals within 44.6 ps of their mean (the larger of 5% of the period and 30 ps). The tree aims at 30 ps.
 * Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 * SLVT is limited to 25% of the cells.

@@ -14,6 +14,40 @@ sdc = ["constraints/tjb_func.sdc"]
 name = "shift"
 sdc = ["constraints/tjb_shift.sdc"]
 
+# Scan port budgets and the shift-mode budgets of the other ports, as the
+# specification's Timing budgets section gives them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "jet_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]

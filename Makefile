@@ -1,0 +1,244 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+
+all: place image check-floorplan
+
+# ==============================================================================
+# PHYSICAL FLOW THROUGH PLACEMENT
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+DESIGN_JSON ?= design.json
+MAC_LANES ?=
+TJB_OUTLINE_AREA ?=
+
+BUILD ?= build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RESULTS := $(BUILD)/results
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on make's command line.
+# DFFHQx4 is added because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	LOG_DIR=$(CURDIR)/$(LOGS) REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects NUM_CORES=$(NUM_CORES) \
+	"DONT_USE_CELLS=$(DONT_USE)" $(if $(MAC_LANES),MAC_LANES=$(MAC_LANES))
+
+export TJB_VARS := $(CURDIR)/$(BUILD)/objects/vars.tcl
+export TJB_BUILD := $(CURDIR)/$(BUILD)
+export TJB_SYNTH_ODB := $(CURDIR)/$(RESULTS)/1_synth.odb
+export TJB_OUTLINE_AREA
+export NUM_CORES
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+
+RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) files) $(wildcard $(addsuffix /*.vh,$(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) inc)))
+SDC_FILES := constraints/tjb_common.sdc constraints/tjb_func.sdc constraints/tjb_shift.sdc
+STAGE_TCL := flow/setup.tcl flow/checks.tcl
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@(sha256sum $(1); echo "$(2)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+$(STAMPS)/synth.in: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/design_files.py,$(DONT_USE) lanes=$(MAC_LANES))
+$(STAMPS)/floorplan.in: $(STAMPS)/synth.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/floorplan.tcl $(STAMPS)/synth.in,area=$(TJB_OUTLINE_AREA))
+$(STAMPS)/pdn.in: $(STAMPS)/floorplan.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/pdn.tcl $(STAMPS)/floorplan.in)
+$(STAMPS)/scan_swap.in: $(STAMPS)/pdn.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/scan_swap.tcl $(STAMPS)/pdn.in)
+$(STAMPS)/slice.in: $(STAMPS)/scan_swap.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/slice.tcl $(STAMPS)/scan_swap.in)
+$(STAMPS)/gpl.in: $(STAMPS)/slice.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/gpl.tcl $(SDC_FILES) $(STAMPS)/slice.in)
+$(STAMPS)/scan_stitch.in: $(STAMPS)/gpl.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/scan_stitch.tcl $(SDC_FILES) $(STAMPS)/gpl.in)
+$(STAMPS)/place.in: $(STAMPS)/scan_stitch.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/place.tcl $(SDC_FILES) $(STAMPS)/scan_stitch.in)
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.in
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	$(ORFS) synth vars
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
+
+# FLOORPLAN, POWER GRID, SCAN SWAP, SLICES
+.PHONY: floorplan pdn scan_swap slice
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.in | $(RESULTS)/1_synth.odb
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.in | $(BUILD)/2_floorplan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+scan_swap: $(BUILD)/4_scan_swap.odb
+$(BUILD)/4_scan_swap.odb: $(STAMPS)/scan_swap.in | $(BUILD)/3_pdn.odb
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/4_scan_swap.log
+
+slice: $(BUILD)/5_slice.odb
+$(BUILD)/5_slice.odb: $(STAMPS)/slice.in | $(BUILD)/4_scan_swap.odb
+	$(OPENROAD) flow/slice.tcl 2>&1 | tee $(LOGS)/5_slice.log
+
+# PLACEMENT AND SCAN CHAINS
+.PHONY: gpl scan_stitch place
+gpl: $(BUILD)/6_gpl.odb
+$(BUILD)/6_gpl.odb: $(STAMPS)/gpl.in | $(BUILD)/5_slice.odb
+	$(OPENROAD) flow/gpl.tcl 2>&1 | tee $(LOGS)/6_gpl.log
+
+scan_stitch: $(BUILD)/7_scan_stitch.odb
+$(BUILD)/7_scan_stitch.odb: $(STAMPS)/scan_stitch.in | $(BUILD)/6_gpl.odb
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/7_scan_stitch.log
+
+place: $(BUILD)/8_place.odb
+$(BUILD)/8_place.odb: $(STAMPS)/place.in | $(BUILD)/7_scan_stitch.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/8_place.log
+
+# PICTURE
+.PHONY: image
+image: $(BUILD)/8_place.png
+export QT_QPA_PLATFORM ?= offscreen
+$(STAMPS)/image.in: $(STAMPS)/place.in FORCE
+	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(STAMPS)/place.in)
+$(BUILD)/8_place.png: $(STAMPS)/image.in | $(BUILD)/8_place.odb
+	$(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/8_place_image.log
+
+# CHECKS
+# flow-ci runs the flow through global placement and scan stitching, and holds the
+# stitched database to the floorplan and scan targets
+.PHONY: flow-ci check-floorplan
+flow-ci: $(BUILD)/7_scan_stitch.odb
+	TJB_CHECK_ODB=$(BUILD)/7_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_ci.log
+check-floorplan: $(BUILD)/8_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# ==============================================================================
+# OWN CHECKS
+# ==============================================================================
+# The project's own checks beside signoff. Each prints one CHECK line, and fails on a
+# miss or when it cannot run. own-checks runs them all on the final database.
+
+CHECKS := build/checks
+CHECK_ODB ?= build/flow/final/tjb.odb
+CHECK_SYNTH_NETLIST ?= build/flow/results/1_synth.v
+CHECK_SCAN_ODB ?= build/flow/7_scan_stitch.odb
+CHECK_SLVT_INPUT ?= $(CHECK_ODB)
+CHECK_SLICE_SITES ?= build/flow/slice_sites.tsv
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+CHECK_OPENROAD := openroad -no_init -threads 3 -exit
+OWN_CHECKS := xprop scan_shift slvt_share l_utilization clock_report clock_slew slice_check
+
+# A run passes only with exit status 0 and its own PASS line in the log
+define run_check
+	@mkdir -p $(CHECKS)
+	$(2) 2>&1 | tee $(CHECKS)/$(1).log
+	@grep -q "^CHECK $(1): PASS" $(CHECKS)/$(1).log
+endef
+
+export TJB_SPEF_SLOW := $(CHECK_SPEF_SLOW)
+export TJB_SPEF_FAST := $(CHECK_SPEF_FAST)
+
+.PHONY: own-checks $(OWN_CHECKS)
+xprop:
+	$(call run_check,xprop,scripts/xprop.sh --netlist $(CHECK_SYNTH_NETLIST))
+
+scan_shift:
+	$(call run_check,scan_shift,scripts/scan_shift.sh --odb $(CHECK_SCAN_ODB))
+
+slvt_share:
+	$(call run_check,slvt_share,TJB_CHECK_INPUT=$(CHECK_SLVT_INPUT) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
+
+l_utilization:
+	$(call run_check,l_utilization,TJB_CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/l_utilization.tcl)
+
+clock_report:
+	$(call run_check,clock_report,scripts/clock_report.sh --odb $(CHECK_ODB))
+
+clock_slew:
+	$(call run_check,clock_slew,scripts/clock_slew.sh --odb $(CHECK_ODB))
+
+slice_check:
+	$(call run_check,slice_check,TJB_CHECK_ODB=$(CHECK_ODB) TJB_SLICE_SITES=$(CHECK_SLICE_SITES) $(CHECK_OPENROAD) scripts/slice_check.tcl)
+
+# Every check runs even after a failure, and the summary lists them all
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		rm -f $(CHECKS)/$$check.log; \
+		$(MAKE) --no-print-directory $$check CHECK_SCAN_ODB=$(CHECK_ODB) || failed="$$failed $$check"; \
+	done; \
+	echo; \
+	for check in $(OWN_CHECKS); do \
+		grep -h "^CHECK $$check:" $(CHECKS)/$$check.log 2>/dev/null || echo "CHECK $$check: FAIL no result"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+# ==============================================================================
+# RTL CHECKS AND CONTINUOUS INTEGRATION
+# ==============================================================================
+# make ci is the test command that .ci/run calls. Every step must pass, and the
+# last line counts the steps.
+
+CI := build/ci
+SIGNOFF_JOBS ?= 8
+LINT_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) files)
+
+.PHONY: ci cases cases-check model-test lint signoff-function signoff-early
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
+# The lane count must elaborate at 22, 24 and 28 and be refused at 21 and 29
+lint:
+	@for lanes in 22 24 28; do \
+		verilator --lint-only -Wall -Irtl -GMAC_LANES=$$lanes --top-module tjb tests/lint/tjb.vlt \
+			$(LINT_FILES) models/*.v tests/xprop/ICGx1_ASAP7_75t_L.v || exit 1; \
+		echo "lint at $$lanes lanes: clean"; \
+	done
+	@for lanes in 21 29; do \
+		if verilator --lint-only -Irtl -GMAC_LANES=$$lanes --top-module tjb \
+			$(LINT_FILES) models/*.v tests/xprop/ICGx1_ASAP7_75t_L.v >/dev/null 2>&1; then \
+			echo "lint at $$lanes lanes: accepted, but must be refused"; exit 1; \
+		fi; \
+		echo "lint at $$lanes lanes: refused"; \
+	done
+
+signoff-function:
+	signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
+
+signoff-early: $(BUILD)/7_scan_stitch.odb
+	signoff run signoff/tjb.toml --early $(BUILD)/7_scan_stitch.odb -j $(SIGNOFF_JOBS) --out $(CI)/early
+
+CI_STEPS := cases-check model-test lint signoff-function flow-ci signoff-early
+ci:
+	@mkdir -p $(CI); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] setup.tcl]
+open_database $build/8_place.odb
+
+# PLACED LAYOUT PICTURE
+# Cells and macros without wires. The lane registers are highlighted, so the slices
+# show against the logic placed around them.
+gui::show {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    select -name "u_mac_array.g_lane*" -type Inst -highlight 2
+    select -name "u_graph.g_lane*" -type Inst -highlight 4
+    gui::clear_selections
+    gui::fit
+    save_image -width 1600 $::env(TJB_BUILD)/8_place.png
+} false
