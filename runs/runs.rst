@@ -76,3 +76,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - not routed
      - 12,829
      - 06_placement_22_lanes.rst
+   * - 07
+     - 22
+     - ``make ci`` in a clean clone: scan stitching, floorplan check, early sign-off
+     - -50.0 at global placement
+     - -405
+     -
+     - not routed
+     - not routed
+     - 12,673
+     - 07_ci_excerpt.txt
