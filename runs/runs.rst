@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, and runs 04 to 06 commit 396fe09. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, and runs 04 to 07 commit 396fe09. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
