@@ -16,7 +16,7 @@ The sign-off command judges the track-jet builder against the locked limits. A f
      - no X or Z
      - ``rtl/``, ``build/flow/results/1_synth.v``
    * - ``scan_shift``
-     - a pattern through each of the eight chains of the stitched netlist, and the five memories during the shift
+     - a pattern through each of the eight chains of the stitched netlist, and the five memories during the shift and after the return to functional mode
      - every bit arrives after the chain's length, no memory word changes
      - ``build/flow/7_scan_stitch.odb``
    * - ``slvt_share``
@@ -91,6 +91,8 @@ Scan shift
 ``scripts/scan_chains.tcl`` follows each chain in the stitched database from ``scan_in[k]`` through buffers, inverters and SI pins to ``scan_out[k]``. It counts the flops and the inversions (SDFH has only QN, so each flop inverts), fails on a break, a fork, a loop, a chain that ends on another port, or a scan flop on no chain, and writes the netlist with ``write_verilog`` (cells without a signal pin left out). The cells are modelled from the kit's SS Liberty files by Yosys ``read_liberty``, and the clock gate, which Liberty gives no function, by the behavioural model above. Verilator builds the netlist with ``tests/scan/tjb_scan_tb.sv``.
 
 The bench holds ``scan_en`` at 1 and runs both clocks at 5 ns. Flops start from random values, and every row of the five memories is loaded with a known word. Each chain shifts its own pseudo-random sequence for twice the longest chain plus 32 cycles, so every chain is filled and then unloaded in full, and every bit must arrive at ``scan_out[k]`` exactly the chain's length after it entered, inverted when the chain has an odd number of inversions. At the end no memory word may have changed, and no write enable (chip enable on the neighbour-list RAMs) may have been seen high at a macro pin. The bench also counts the cycles in which the weight RAM's own write-request flop was high, so the ``scan_en`` gate is known to have been exercised (DR-7 in the design review).
+
+After the shift every chain is loaded once more, with ones by default (``+exit_load=ones``, ``zeros`` or ``random``), until the weight RAM's write-request flop holds 1. The bench then copies the five memories, lowers ``scan_en`` and both resets together, holds the resets for their minimum lengths (8 ``clk`` and 4 ``ring_clk`` cycles) with both clocks running at their functional periods, releases them, idles for 300 ``ring_clk`` cycles and compares every memory word with the copy. Any change fails the check. The bad inputs ``+exit_no_reset`` (no reset after the shift) and ``+exit_corrupt_row=N`` (a row changed in the model during the idle time) make it fail, and a ones load failed on the RTL before the reset pins gated the memory enables (run 09).
 
 It does not cover:
 

@@ -45,8 +45,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-7
      - Functional mode, then a scan shift, then functional mode. The registers in front of the weight RAM present pattern data and write random words.
      - minor
-     - Write and chip enables are gated with ``scan_en`` at every macro pin.
-     - scan shift simulation (own script)
+     - Write and chip enables are gated with ``scan_en`` at every macro pin. The shift simulation then showed the first functional edge after a shift writing the word that the last load left in the request flops, so the enables are also gated with their domain's reset pin, which must be low when ``scan_en`` falls.
+     - scan shift simulation (own script), shift and return to functional mode
    * - R2-1
      - A ring reset alone while the core runs on set 3. The ring's copy of the sets in use is cleared, and a weight write to set 3 in the first ring cycles after the reset is accepted while live events read set 3.
      - serious

@@ -247,6 +247,8 @@ Reset              Minimum length            Effect
 
 No port accepts a transfer while the logic behind it is in reset. A reset is synchronized in its own clock domain, so it takes effect and ends three cycles of that clock after its pin changes. The first track word accepted after ``rst_n`` rises is the one sampled at the fourth rising edge of ``clk`` after the rise, and the first ring word accepted after ``ring_rst_n`` rises is the one sampled at the fourth rising edge of ``ring_clk``. Words before them are ignored and not counted. Either reset may come at any time, alone or with the other, and the two halves of the settings transfer come back in step, so the first transfer after any reset carries the current values.
 
+A low ``ring_rst_n`` blocks the weight RAM's write port at once, before the reset takes effect in the station. A weight write whose ``WDATA_HI`` word is sampled in the two ``ring_clk`` cycles before ``ring_rst_n`` falls, or after the fall but before the reset takes effect, can therefore be lost or leave its word undefined, and must be written again.
+
 Where requests meet
 -------------------
 
@@ -254,4 +256,4 @@ Where requests meet
 * A weight write and an event reading the same set: cannot meet, because the set is guarded from before the event takes it until after its last read.
 * Two ring words are never served in one cycle, because they arrive one per cycle.
 * ``trk_first`` and ``trk_last`` on one word: one-track event. ``trk_last`` on a dropped first word (``first_off_frame``) has no effect.
-* Scan shift: ``scan_en`` high blocks every memory write and read enable, so a shift changes no memory. Register contents after a shift are undefined, and a core and ring reset must follow before functional use.
+* Scan shift: ``scan_en`` high blocks every memory write and read enable, so a shift changes no memory. Register contents after a shift are undefined, so both resets must already be low when ``scan_en`` falls, and stay low for their minimum length with both clocks running. A low reset pin blocks the memory writes of its domain at once, which keeps the write requests left by the last load away from the memories until the reset has cleared them.

@@ -92,16 +92,18 @@ DR-7 (memory writes during a scan shift) is covered by the scan shift simulation
 Mutants
 -------
 
-The sign-off mutants check runs every one of the twelve runs on each drawn mutant. We ran the default draw and the draw of seed 2.
+The sign-off mutants check runs every one of the twelve runs on each drawn mutant. We ran the default draw (``signoff run signoff/tjb.toml --only coverage,mutants``) and the draw of seed 2 (``--only mutants --seed 2``) on the RTL in which the memory write and chip enables are also gated by the reset pins.
 
 =======  ===========================  ===============================
 Draw     All modules (bar 26 of 30)   Control logic (bar 14 of 20)
 =======  ===========================  ===============================
-default  28 of 30 caught              19 of 20 caught
-seed 2   29 of 30 caught              19 of 20 caught
+default  27 of 30 caught              19 of 20 caught
+seed 2   28 of 30 caught              19 of 20 caught
 =======  ===========================  ===============================
 
-Every survivor was rerun on all twelve runs from the command file that the check leaves, and every run passed. None of them can be seen at a port, so no stimulus can catch them and they are kept as known survivors. The design is not changed for them.
+The draw follows the text of each expression, so it moves when the RTL is edited. Mutant 30 of the default draw came in when the MAC lane generate block was renamed ``g_lane``, and it survives on the RTL with and without the reset-pin gating. The gating itself changed only the seed 2 draw, where a caught mutant of the ``scan_en`` term in ``tjb_nl_ram.v`` gave way to mutant 13.
+
+Every survivor was rerun on all twelve runs from the bench that the check leaves, with ``+signoff_mutant`` set to its number, and every run passed. None of them can be seen at a port, so no stimulus can catch them and they are kept as known survivors. The design is not changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -116,17 +118,27 @@ Every survivor was rerun on all twelve runs from the command file that the check
    * - default 21
      - ``tjb_ingest.v`` line 32, ``pin_data[62]`` inverted
      - Bit 62 is a reserved bit of the track word. It is stored in the track buffer, but no unit reads bits 63 to 50 of a buffer word.
+   * - default 30
+     - ``tjb_mac_loader.v`` line 313, ``write_high`` stuck at 1 for lane 8, so ``bus_high[8]`` follows ``in_range`` alone and lane 8 also loads its upper operand bank and edge tag when a node capture or a query slot covers it
+     - Counted at the root registers, node 8 and node 30 are captured at window cycles 25 and 87, before the first edge load of the window. A query slot that covers lane 8 always comes one to five cycles ahead of lane 8's own edge or invalid slot in the same group, and that slot loads the bank again before edge group g moves it in at window cycle 126 + 44g and takes its tag at the turn in cycle 130 + 44g. The node pass reads only the lower bank. A core reset can leave the slot counter on lane 8, so that the lane also loads in idle cycles, but every event in flight is then dropped and the loader restarts at window cycle 84 of every phased window.
    * - default 101
      - ``tjb_mac_sequencer.v`` line 123, ``issue_step`` also counts while ``issue_run`` is low
      - The step counter is cleared at the start of every node pass, and while the sequencer is idle every use of the count is masked by the valid bits of the step pipeline.
-   * - seed 2, 3
+   * - seed 2, 2
      - ``tjb_mac_sequencer.v`` line 140, ``byte_pointer`` also advances by two while ``issue_run`` is low
      - The pointer is reloaded at the start of every node pass. While idle it only drives the weight-RAM address without a read enable and a weight byte that no lane takes, because every lane is disabled.
-   * - seed 2, 107
+   * - seed 2, 13
+     - ``tjb_nl_ram.v`` line 19, ``en_q`` of ``u_nl_ram1`` stuck at 1, so the macro reads in every cycle in which it does not write
+     - Writes still follow ``we_q``, which is high only together with the chip enable. The neighbour sum and the edge operand loader each take the read data exactly three cycles after their own read request, from the same address, so the extra reads change the read data only in cycles that no register takes.
+   * - seed 2, 105
      - ``tjb_mac_sequencer.v`` line 297, bit 0 of ``chain_count - 5'd1`` stuck at 1, so the score chain stays clocked after the first turn
      - The chain exit is read only while the chain is still shifting the entries of the last load, and the edge tags load only at a turn. The extra shifts after the drain move only empty entries, which are loaded over at the next turn.
 
-Two of these verdicts rest on timing inside the block: the list data for mutant 14 and the drain window for mutant 107. We checked both with a temporary probe on the unmutated RTL over all twelve runs. The list data never changed between the first and the last cycle of a node (about 64,800 cycles checked), and no drain cycle followed a cycle in which the exit lane's chain was held (about 66,000 cycles checked). The probe reported changes in both counts when its conditions were moved by one cycle, which shows that it can fail. The probe looks inside the design, so it is not part of the bench and is not kept.
+Four of these verdicts rest on timing inside the block, and each was checked with a temporary probe over all twelve runs. The probes look inside the design, so they are not part of the bench and are not kept.
+
+* Mutants 14 and 105 (107 in the draw before the ``g_lane`` rename) were checked on the RTL before the reset-pin gating, which touches neither unit. The list data never changed between the first and the last cycle of a node (about 64,800 cycles checked), and no drain cycle followed a cycle in which the exit lane's chain was held (about 66,000 cycles checked). The probe reported changes in both counts when its conditions were moved by one cycle.
+* For mutant 30 the probe marked lane 8's next bank as stale at every cycle in which the mutant would load it (3,754 over the twelve runs) and cleared the mark at lane 8's next edge or invalid slot. No mark was still set at any of the 3,038 edge-group bank moves or 3,359 turns, and none was set in the cycle of one. With the clearing left out it reported 3,026 of the bank moves. A copy of the RTL with the mutant gave the same multiplier operand, result and score-chain output in lane 8 as the RTL in every one of the 207,294 cycles, while the upper half of lane 8's current bank differed in 24,818 of them.
+* For mutant 13 a copy of the RTL with the chip-enable request of ``u_nl_ram1`` held at 1 left both list registers (``neighbour_list`` in the neighbour sum and in the loader) equal to those of the RTL in every one of the 207,294 cycles, while the RAM's read data differed in 58,180 of them.
 
 Readings of the interface note
 ------------------------------
@@ -147,4 +159,5 @@ Weaknesses
 * ``edge_peak`` is checked only while it must be 0, and printed in ``all_edges``. Its value under load depends on the lane count.
 * ``WDATA_HI`` is not read back after a dropped write, and the register map is not read while ``ring_rst_n`` is low.
 * Events whose set depends on reset timing are checked against two results, which is weaker than one. About one event in each reset cell is of this kind.
+* The verdict on mutant 30 of the default draw rests on the loader's slot order at 22 lanes, where every group gives lane 8 its own edge or invalid slot after any query slot that covers it. The probe ran at 22 lanes only.
 * The verdict on mutant 14 of the default draw assumes that the neighbour-list macro keeps its read data while it is not read, as the behavioural model in ``models/`` does. A macro that changes its output between reads would make that mutant visible, and the bench would then need a case for it.

@@ -175,6 +175,7 @@ module tjb #(
     tjb_trk_buf u_trk_buf (
         .clk     (clk),
         .scan_en (scan_en),
+        .rst_n   (rst_n),
         .wr_en   (tb_wr_en),
         .wr_addr (tb_wr_addr),
         .wr_data (tb_wr_data),
@@ -229,6 +230,7 @@ module tjb #(
     tjb_nl_ram u_nl_ram0 (
         .clk     (clk),
         .scan_en (scan_en),
+        .rst_n   (rst_n),
         .en      (parity_w1 ? mac_nl_rd_en : nl_w1_en),
         .we      (parity_w1 ? 1'b0 : graph_nl_wr_en),
         .addr    (parity_w1 ? mac_nl_rd_addr : nl_w1_addr),
@@ -239,6 +241,7 @@ module tjb #(
     tjb_nl_ram u_nl_ram1 (
         .clk     (clk),
         .scan_en (scan_en),
+        .rst_n   (rst_n),
         .en      (parity_w1 ? nl_w1_en : mac_nl_rd_en),
         .we      (parity_w1 ? graph_nl_wr_en : 1'b0),
         .addr    (parity_w1 ? nl_w1_addr : mac_nl_rd_addr),
@@ -324,6 +327,7 @@ module tjb #(
     tjb_emb_ram u_emb_ram (
         .clk     (clk),
         .scan_en (scan_en),
+        .rst_n   (rst_n),
         .wr_en   (emb_wr_en),
         .wr_addr (emb_wr_addr),
         .wr_data (emb_wr_data),
@@ -468,6 +472,7 @@ module tjb #(
         .ring_clk (ring_clk),
         .clk      (clk),
         .scan_en  (scan_en),
+        .ring_rst_n (ring_rst_n),
         .wr_en    (wt_we),
         .wr_addr  (wt_waddr),
         .wr_data  (wt_wdata),

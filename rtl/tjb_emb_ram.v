@@ -2,6 +2,7 @@
 module tjb_emb_ram (
     input  wire        clk,
     input  wire        scan_en,
+    input  wire        rst_n,      // reset pin, ahead of its synchronizer
     input  wire        wr_en,
     input  wire [5:0]  wr_addr,
     input  wire [63:0] wr_data,
@@ -26,7 +27,9 @@ module tjb_emb_ram (
     end
 
     // MACRO
-    // Enables are blocked during scan shift, so a shift never changes the contents.
+    // Enables are blocked during scan shift, so a shift never changes the contents. The core
+    // reset pin also blocks the write at once, because a shift leaves pattern bits in the
+    // request flops that no synchronous reset clears before the first clk edge after scan_en falls.
     wire [63:0] macro_word;
 
     fakeregfile_64x64 u_mem (
@@ -35,7 +38,7 @@ module tjb_emb_ram (
         .raddr_in  (read_row),
         .rdata_out (macro_word),
         .wclk      (clk),
-        .wen_in    (write_request & !scan_en),
+        .wen_in    (write_request & !scan_en & rst_n),
         .waddr_in  (write_row),
         .wdata_in  (write_word),
         .wmask_in  ({64{1'b1}})

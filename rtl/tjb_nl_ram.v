@@ -2,6 +2,7 @@
 module tjb_nl_ram (
     input         clk,
     input         scan_en,
+    input         rst_n,           // reset pin, ahead of its synchronizer
     input         en,
     input         we,
     input  [4:0]  addr,
@@ -23,12 +24,14 @@ module tjb_nl_ram (
     end
 
     // MACRO
-    // Only ce_in is gated with scan_en, because the macro ignores we_in while ce_in is low.
+    // Only ce_in is gated, because the macro ignores we_in while ce_in is low. The core reset pin
+    // joins scan_en there, because a shift leaves pattern bits in the request flops that no
+    // synchronous reset clears before the first clk edge after scan_en falls.
     wire [45:0] mem_rdata;
 
     fakeram_32x46 u_mem (
         .clk     (clk),
-        .ce_in   (en_q & ~scan_en),
+        .ce_in   (en_q & ~scan_en & rst_n),
         .we_in   (we_q),
         .addr_in (addr_q),
         .wd_in   (wr_data_q),

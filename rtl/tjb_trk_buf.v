@@ -2,6 +2,7 @@
 module tjb_trk_buf (
     input         clk,
     input         scan_en,
+    input         rst_n,           // reset pin, ahead of its synchronizer
     input         wr_en,
     input  [6:0]  wr_addr,
     input  [63:0] wr_data,
@@ -26,11 +27,13 @@ module tjb_trk_buf (
     end
 
     // MACRO
+    // The core reset pin blocks the write port at once, because a shift leaves pattern bits in the
+    // request flops that no synchronous reset clears before the first clk edge after scan_en falls.
     wire [63:0] mem_rdata;
 
     fakeregfile_128x64 u_mem (
         .wclk      (clk),
-        .wen_in    (wr_en_q & ~scan_en),
+        .wen_in    (wr_en_q & ~scan_en & rst_n),
         .waddr_in  (wr_addr_q),
         .wdata_in  (wr_data_q),
         .wmask_in  ({64{1'b1}}),

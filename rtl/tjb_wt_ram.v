@@ -3,6 +3,7 @@ module tjb_wt_ram (
     input         ring_clk,
     input         clk,
     input         scan_en,
+    input         ring_rst_n,      // reset pin, ahead of its synchronizer
     input         wr_en,
     input  [6:0]  wr_addr,
     input  [63:0] wr_data,
@@ -32,11 +33,14 @@ module tjb_wt_ram (
     end
 
     // MACRO
+    // A shift leaves pattern bits in the write-request flop, and no synchronous reset can clear
+    // them before the first ring_clk edge after scan_en falls. The reset pin therefore blocks the
+    // write port at once, which needs ring_rst_n low when scan_en falls.
     wire [63:0] mem_rdata;
 
     fakeregfile_128x64 u_mem (
         .wclk      (ring_clk),
-        .wen_in    (wr_en_q & ~scan_en),
+        .wen_in    (wr_en_q & ~scan_en & ring_rst_n),
         .waddr_in  (wr_addr_q),
         .wdata_in  (wr_data_q),
         .wmask_in  ({64{1'b1}}),

@@ -5,11 +5,13 @@ odb=build/flow/7_scan_stitch.odb
 out=build/checks/scan
 threads=3
 seed=1
+extra=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --odb) odb=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
+        --plusargs) extra=$2; shift 2 ;;
         *) echo "scan_shift: unknown argument $1" >&2; exit 2 ;;
     esac
 done
@@ -48,17 +50,18 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial uni
     fail "Verilator build, see $out/build.log"
 fi
 
-# SHIFT
+# SHIFT AND EXIT
 plusargs=""
 while read -r chain length invert first last; do
     plusargs="$plusargs +length$chain=$length +invert$chain=$invert"
 done <"$out/chains.txt"
-timeout 1800 "$out/obj/scan_bench" +verilator+rand+reset+2 +verilator+seed+"$seed" $plusargs >"$out/shift.log" 2>&1
+timeout 1800 "$out/obj/scan_bench" +verilator+rand+reset+2 +verilator+seed+"$seed" $plusargs $extra >"$out/shift.log" 2>&1
 status=$?
 grep -E "^scan:" "$out/shift.log"
 lengths=$(awk '{printf "%s%d", (NR > 1 ? "," : ""), $2}' "$out/chains.txt")
 memory=$(grep -E "^scan: [0-9]+ shift cycles" "$out/shift.log" | sed 's/^scan: //')
-if [ $status -ne 0 ] || [ -z "$memory" ] || ! grep -q "^SCAN PASS" "$out/shift.log"; then
-    fail "chains $lengths, ${memory:-no verdict (exit $status)}"
+exit_result=$(grep -E "^scan: exit " "$out/shift.log" | sed 's/^scan: //')
+if [ $status -ne 0 ] || [ -z "$memory" ] || [ -z "$exit_result" ] || ! grep -q "^SCAN PASS" "$out/shift.log"; then
+    fail "chains $lengths, ${memory:-no shift verdict (exit $status)}; ${exit_result:-no exit verdict}"
 fi
-echo "CHECK scan_shift: PASS 8 chains of $lengths flops, $memory"
+echo "CHECK scan_shift: PASS 8 chains of $lengths flops, $memory; $exit_result"

@@ -65,3 +65,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["jet_data[52]", "jet_data[53]", "jet_data[54]", "jet_data[55]", "jet_data[56]", "jet_data[57]",
+         "jet_data[58]", "jet_data[59]", "jet_data[60]", "jet_data[61]", "jet_data[62]", "jet_data[63]"]
+reason = "bits 63 to 52 of the jet word are reserved and always zero (interface note, Jet stream)"
+
+# CROSSINGS
+# The reset pins also block the memories' write and chip enables directly, so that the
+# request flops left loaded by a scan shift write nothing before the synchronized reset
+# clears them. That path ends at the macro pins and is listed first.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_trk_buf.u_mem", "u_emb_ram.u_mem", "u_nl_ram0.u_mem", "u_nl_ram1.u_mem"]
+reason = "the core reset pin blocks the memory write and chip enables at once. It must be low when scan_en falls, and its synchronizer clears the request flops before it rises (interface note, Resets and Where requests meet)."
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_wt_ram.u_mem"]
+reason = "the ring reset pin blocks the weight RAM's write enable at once. It must be low when scan_en falls, and its synchronizer clears the request flop before it rises (interface note, Resets and Where requests meet)."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_q"]
+reason = "core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta_q"]
+reason = "ring reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_ring.acknowledge"]
+reason = "four-phase request and acknowledge of the settings transfer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_q"]
+to = ["u_ring.status_copy"]
+reason = "the core loads the status word with the rising request and holds it through the transfer, and the ring captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings_q"]
+to = ["u_config.pulled_jet_enable", "u_config.pulled_set"]
+reason = "the ring loads the settings on the synchronized request, a cycle before the acknowledge rises, and holds them until the next request, and the core captures them on the synchronized acknowledge"
