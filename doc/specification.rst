@@ -134,7 +134,7 @@ Instance       Macro                  Use                                       
                                                                                          read on ``clk``
 =============  =====================  =================================================  ========================
 
-Each wrapper registers every address, data and enable in flops beside the macro and registers the read data beside it, so a read takes three cycles from request to data. The macros give read data 218 ps after the clock and have only a typical view, so their timing carries a 10% derate. Write and chip enables are ANDed with ``not scan_en`` at the macro pins (on the single-port neighbour-list RAMs the chip enable, which also qualifies the write), so a scan shift never writes a memory and the weights survive it. For IR analysis each macro draws 2 mW.
+Each wrapper registers every address, data and enable in flops beside the macro and registers the read data beside it, so a read takes three cycles from request to data. The macros give read data 218 ps after the clock and have only a typical view, so their timing carries a 10% derate. Write and chip enables are ANDed with ``not scan_en`` and with the reset pin of their clock domain at the macro pins (on the single-port neighbour-list RAMs the chip enable, which also qualifies the write). A scan shift therefore never writes a memory. After a shift the request flops in front of each memory hold pattern data, and the reset pins, which must already be low when ``scan_en`` falls, keep that data away from the memories until the synchronized resets have cleared it, so the weights survive a shift and the return to functional mode. For IR analysis each macro draws 2 mW.
 
 The embedding-RAM word holds ``g[i][o]`` at bits ``8o + 7`` to ``8o`` (o = 0 to 5), and bits 63 to 48 are zero.
 
@@ -174,14 +174,30 @@ weight RAM                       none            written on ``ring_clk``, read o
 Floorplan
 ---------
 
-The outline is an L: a bounding box of about 1.6 to 1 with the north-east corner, 30% of the width and 40% of the height, notched for the link-receive block's SerDes macro. The notch holds no rows, cells, wires or supply straps. The L's area is ``1 - 0.3 x 0.4 = 0.88`` of the box. At the planned 54% utilization of the L and the first area estimate, the box is about 190 x 118 um. The outline is fixed from the synthesized area at RTL freeze.
+The outline is an L: a bounding box of about 1.6 to 1 with the north-east corner, 30% of the width and 40% of the height, notched for the link-receive block's SerDes macro. The notch holds no rows, cells, wires or supply straps. The L's area is ``1 - 0.3 x 0.4 = 0.88`` of the box. At the planned 54% utilization of the L and the first area estimate, the box is about 190 x 118 um. The outline is fixed from the synthesized area at RTL freeze (below).
 
-* The north-west leg holds the ring station at the west edge and the front end toward the notch: ingest at the notch's inner vertical edge (where the track pins are), the track buffer, the two neighbour-list RAMs, the eight distance lanes and the neighbour sum.
-* The south leg holds the MAC lanes as vertical strips from the west end eastward. The weight and embedding RAMs sit at the middle of the array's north side, so each broadcast runs half the array each way.
+* The north-west leg holds the ring station at the west edge and the front end toward the notch: ingest at the notch's inner vertical edge (where the track pins are), the track buffer, the two neighbour-list RAMs, the eight distance lanes and the neighbour sum. The distance lanes span the leg from the ring station to the neighbour-list RAMs, above the weight and embedding RAMs.
+* The south leg holds the MAC lanes as vertical strips from the west end eastward. The weight and embedding RAMs sit at the middle of the array's north side, so each broadcast runs half the array each way. They straddle the line of the notch's south edge, half in each leg, and the MAC strips stop below them. Set wholly in the north-west leg, they walled the distance lanes off from the front end and global routing overflowed (run 10).
 * The back end (score chain exit, union-find, jet build, sort and output registers) sits at the east end of the south leg under the notch, above the jet pins on the south edge.
 * Macro pins (all on one edge, on M4) face the logic that they serve, with a 2 um halo.
 * The slice script places every register of the MAC lanes and distance lanes on a site computed from its RTL name (lane index to strip, bit index to row, pipeline stage to column). At least 95% must stay within 2 um of their sites after routing.
 * Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins. Static IR drop must stay within 3% per rail.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at ``MAC_LANES`` = 22. Synthesis at SS gave 75,796 cells and 11,351 um2 of cells and macros (run 11). The outline was fixed at the freeze from 11,362.7 um2, the area of the same netlist before the last change to the memory enables (measured from the cells' LEF sizes, 0.1% above the figure above). At 54% utilization of the L, with a 1.6 to 1 box rounded to the 2.16 um grid, it gives:
+
+================================  ===========================
+Item                              Value
+================================  ===========================
+Bounding box                      196.56 x 123.12 um
+Notch (north-east)                from x 138.24 um, y 73.44 um
+Notch share of width and height   29.7% and 40.4%
+Area of the L                     21,303 um2
+================================  ===========================
+
+The flow takes the area as ``TJB_OUTLINE_AREA`` in the Makefile, so later netlists keep this outline. Later RTL changes need a reason from a report, a review or a failing test.
 
 Timing budgets
 --------------

@@ -71,7 +71,7 @@ foreach inst [list $trk_buf $nl_ram0 $nl_ram1 $wt_ram $emb_ram] {
 # The front end is packed from the notch's inner edge westward. Ingest fills the
 # column between the track buffer and the edge, where the track pins are. The track
 # buffer faces the neighbour lists across a channel that holds the registers of
-# both, and the neighbour lists stand back to back with the embedding RAM.
+# both.
 lassign $size(u_trk_buf.u_mem) trk_w trk_h
 set trk_x [expr {$column_grid * floor(($core_notch_x - $ingest_width - $trk_w) / $column_grid)}]
 set trk_y [expr {$grid * floor(($core_north - $trk_h) / $grid)}]
@@ -84,13 +84,15 @@ set nl1_y [expr {$grid * floor(($nl0_y - $halo - $nl_h) / $grid)}]
 place_macro -macro_name u_nl_ram0.u_mem -location [list $nl_x $nl0_y] -orientation MY
 place_macro -macro_name u_nl_ram1.u_mem -location [list $nl_x $nl1_y] -orientation MY
 
-# Weight and embedding RAMs sit just north of the lane array, as near its middle as
-# the front end lets them, so each broadcast runs about half the array each way.
-# Their pins face each other across the channel that holds their registers and the
-# root of each broadcast.
+# Weight and embedding RAMs sit at the north side of the lane array, as near its
+# middle as the front end lets them, so each broadcast runs about half the array each
+# way. Their pins face each other across the channel that holds their registers and
+# the root of each broadcast. They straddle the line of the notch's south edge: set
+# wholly in the north-west leg, they walled off the distance lanes from the front end
+# with a 34 um stretch that only M6 crosses, and global routing overflowed there.
 lassign $size(u_wt_ram.u_mem) wt_w wt_h
 lassign $size(u_emb_ram.u_mem) emb_w emb_h
-set ram_y [expr {$grid * ceil(($notch_y + $halo) / $grid)}]
+set ram_y [expr {$grid * round(($notch_y - $wt_h / 2.0) / $grid)}]
 set emb_x [expr {$column_grid * floor(min($lane_mid + $ram_gap / 2.0, $nl_x - $emb_w) / $column_grid)}]
 set wt_x [expr {$column_grid * floor(($emb_x - $ram_gap - $wt_w) / $column_grid)}]
 place_macro -macro_name u_wt_ram.u_mem -location [list $wt_x $ram_y] -orientation MY
@@ -131,11 +133,16 @@ proc place_pin_row {patterns layer edge from to} {
     }
     set step [expr {($to - $from) / double([llength $names])}]
     set position [expr {$from + $step / 2.0}]
+    # Each pin sits on a track of its layer, so the router reaches it without a jog.
+    # M4 runs east-west and M5 north-south, both on a 48 nm pitch from 12 nm.
+    set pitch 0.048
+    set offset 0.012
     foreach name $names {
         lassign $edge side coordinate
+        set track [expr {$offset + $pitch * round(($position - $offset) / $pitch)}]
         switch $side {
-            x { place_pin -pin_name $name -layer $layer -location [list $coordinate $position] }
-            y { place_pin -pin_name $name -layer $layer -location [list $position $coordinate] }
+            x { place_pin -pin_name $name -layer $layer -location [list $coordinate $track] }
+            y { place_pin -pin_name $name -layer $layer -location [list $track $coordinate] }
         }
         set position [expr {$position + $step}]
     }

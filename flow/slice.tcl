@@ -52,8 +52,7 @@ foreach unit {u_mac_array u_graph} {
 }
 
 # SLICE REGIONS
-# MAC lanes fill the south leg from the west end to the notch. Distance lanes fill the
-# north-west leg between the ring station and the weight RAM.
+# MAC lanes fill the south leg from the west end to the notch, below the RAMs.
 set notch_x 0
 set notch_y 0
 set die [$block getDieArea]
@@ -76,10 +75,23 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set wt_box [[$block findInst u_wt_ram.u_mem] getBBox]
 
+# The MAC strips stop short of the weight and embedding RAMs, which reach into the
+# south leg from the north
+set mac_north [expr {$notch_y - $edge_gap}]
+foreach ram {u_wt_ram.u_mem u_emb_ram.u_mem} {
+    set ram_box [[$block findInst $ram] getBBox]
+    set mac_north [expr {min($mac_north, [$ram_box yMin] / double($dbu) - $halo - $edge_gap)}]
+}
 dict set region u_mac_array [list [expr {$core_west + $edge_gap}] [expr {$core_south + $edge_gap}] \
-    [expr {$notch_x - $edge_gap}] [expr {$notch_y - $edge_gap}]]
-dict set region u_graph [list [expr {$core_west + $ring_width}] [expr {$notch_y + $edge_gap}] \
-    [expr {[$wt_box xMin] / double($dbu) - $halo - $edge_gap}] [expr {$core_north - $edge_gap}]]
+    [expr {$notch_x - $edge_gap}] $mac_north]
+# Distance lanes span the north-west leg from the ring station to the neighbour-list
+# RAMs, above the weight and embedding RAMs, so they border the front end that feeds
+# them and the lists that they fill
+set emb_box [[$block findInst u_emb_ram.u_mem] getBBox]
+set nl_box [[$block findInst u_nl_ram1.u_mem] getBBox]
+dict set region u_graph [list [expr {$core_west + $ring_width}] \
+    [expr {max([$wt_box yMax], [$emb_box yMax]) / double($dbu) + $halo + $edge_gap}] \
+    [expr {[$nl_box xMin] / double($dbu) - $halo - $edge_gap}] [expr {$core_north - $edge_gap}]]
 
 # SITES
 # Lane L takes strip L from the west. Its register groups, in stage order, fill the
