@@ -14,7 +14,10 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 DESIGN_JSON ?= design.json
 MAC_LANES ?=
-TJB_OUTLINE_AREA ?=
+# The outline is frozen with the RTL: 11,362.7 um2 of cells and macros from synthesis
+# at 22 lanes, at 54% of the L, gives 196.56 x 123.12 um with the notch from x 138.24 um
+# and y 73.44 um
+TJB_OUTLINE_AREA ?= 11362.7
 
 BUILD ?= build/flow
 STAMPS := $(BUILD)/stamps
@@ -109,6 +112,71 @@ $(BUILD)/7_scan_stitch.odb: $(STAMPS)/scan_stitch.in | $(BUILD)/6_gpl.odb
 place: $(BUILD)/8_place.odb
 $(BUILD)/8_place.odb: $(STAMPS)/place.in | $(BUILD)/7_scan_stitch.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/8_place.log
+
+# ==============================================================================
+# LAYOUT AFTER PLACEMENT
+# ==============================================================================
+
+$(STAMPS)/cts.in: $(STAMPS)/place.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/cts.tcl $(SDC_FILES) $(STAMPS)/place.in)
+
+# CLOCK TREES
+.PHONY: cts
+cts: $(BUILD)/9_cts.odb
+$(BUILD)/9_cts.odb: $(STAMPS)/cts.in | $(BUILD)/8_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/9_cts.log
+
+$(STAMPS)/grt.in: $(STAMPS)/cts.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/grt.tcl $(SDC_FILES) $(STAMPS)/cts.in)
+$(STAMPS)/drt.in: $(STAMPS)/grt.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/drt.tcl $(SDC_FILES) $(STAMPS)/grt.in)
+$(STAMPS)/eco.in: $(STAMPS)/drt.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/eco.tcl $(SDC_FILES) $(STAMPS)/drt.in)
+$(STAMPS)/final.in: $(STAMPS)/eco.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/final.tcl $(SDC_FILES) $(STAMPS)/eco.in)
+
+# ROUTING
+.PHONY: grt drt eco
+grt: $(BUILD)/10_grt.odb
+$(BUILD)/10_grt.odb: $(STAMPS)/grt.in | $(BUILD)/9_cts.odb
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/10_grt.log
+
+drt: $(BUILD)/11_drt.odb
+$(BUILD)/11_drt.odb: $(STAMPS)/drt.in | $(BUILD)/10_grt.odb
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/11_drt.log
+
+# The ECO stage repairs the last setup and hold misses on the routed database
+eco: $(BUILD)/12_eco.odb
+$(BUILD)/12_eco.odb: $(STAMPS)/eco.in | $(BUILD)/11_drt.odb
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/12_eco.log
+
+# FILL, FINAL DATABASE AND GDS
+# The GDS is merged by the flow's own KLayout step from the final DEF; the fake
+# macros have no layout (GDS_ALLOW_EMPTY in flow/config.mk)
+.PHONY: final gds
+final: $(BUILD)/final/tjb.odb
+$(BUILD)/final/tjb.odb: $(STAMPS)/final.in | $(BUILD)/12_eco.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/13_final.log
+
+gds: $(BUILD)/final/tjb.gds
+$(BUILD)/final/tjb.gds: $(STAMPS)/final.in | $(BUILD)/final/tjb.odb
+	rm -f $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# FINAL PICTURE AND SIGN-OFF
+# make signoff rebuilds whatever changed, runs every sign-off check in both modes and
+# then the project's own checks on the final layout
+.PHONY: final-image signoff
+final-image: $(BUILD)/final/tjb.png
+$(STAMPS)/final_image.in: $(STAMPS)/final.in FORCE
+	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(STAMPS)/final.in)
+$(BUILD)/final/tjb.png: $(STAMPS)/final_image.in | $(BUILD)/final/tjb.odb
+	TJB_IMAGE=final $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/13_final_image.log
+
+signoff: $(BUILD)/final/tjb.gds $(BUILD)/final/tjb.png
+	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(MAKE) --no-print-directory own-checks
 
 # PICTURE
 .PHONY: image

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
-open_database $build/8_place.odb
+set image_odb $build/8_place.odb
+set image_png $build/8_place.png
+if {[info exists ::env(TJB_IMAGE)] && $::env(TJB_IMAGE) eq "final"} {
+    set image_odb $build/final/tjb.odb
+    set image_png $build/final/tjb.png
+}
+open_database $image_odb
 
 # PLACED LAYOUT PICTURE
 # Cells and macros without wires. The lane registers are highlighted, so the slices
@@ -16,5 +22,5 @@ gui::show {
     select -name "u_graph.g_lane*" -type Inst -highlight 4
     gui::clear_selections
     gui::fit
-    save_image -width 1600 $::env(TJB_BUILD)/8_place.png
+    save_image -width 1600 $image_png
 } false
