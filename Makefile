@@ -10,6 +10,7 @@ all: place image check-floorplan
 # ==============================================================================
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 NUM_CORES ?= 8
 DESIGN_JSON ?= design.json
