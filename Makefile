@@ -175,8 +175,10 @@ $(STAMPS)/final_image.in: $(STAMPS)/final.in FORCE
 $(BUILD)/final/tjb.png: $(STAMPS)/final_image.in | $(BUILD)/final/tjb.odb
 	TJB_IMAGE=final $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/13_final_image.log
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/tjb.gds $(BUILD)/final/tjb.png
-	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 # PICTURE

@@ -40,7 +40,11 @@ set before [cell_state]
 set slow_setup [sta::worst_slack -scene slow -max]
 set fast_hold [sta::worst_slack -scene fast -min]
 set slow_hold [sta::worst_slack -scene slow -min]
-if {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0} {
+# The repair round is switched off. In run 11 its detailed route, after 93 nets had
+# lost their wires, reported 1.29 million markers at 30% of its first pass and was
+# stopped. Until that is understood the stage only measures the routed database.
+set repair_round 0
+if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 3 -repair_tns 100
@@ -93,6 +97,9 @@ if {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0} {
     }
     extract 12_eco_after
     report_slack "routed, after the ECO"
+} elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0} {
+    puts [format "ECO: misses left unrepaired, the repair round is off: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+        $slow_setup $slow_hold $fast_hold]
 } else {
     puts "ECO: no setup or hold miss on the routed database; nothing changed"
 }

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, and runs 04 to 07 commit 396fe09. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09 and 11 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,33 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - not routed
      - 12,673
      - 07_ci_excerpt.txt
+   * - 08
+     - 22
+     - clock trees with repair (first floorplan)
+     - +9.4 (-106.7 before the gated branches were balanced)
+     - 0
+     - 22.8 / 8.9
+     - not routed
+     - not routed
+     - 13,905
+     - 08_clock_tree.rst
+   * - 09
+     - 22
+     - scan shift and return to function, gate level
+     -
+     -
+     -
+     -
+     -
+     -
+     - 09_scan_exit.rst
+   * - 10
+     - 22
+     - global routing (first floorplan), stopped
+     -
+     -
+     -
+     - 24,346 before congestion iterations
+     - not routed
+     - 13,905
+     - 10_global_route_overflow.rst

@@ -1,5 +1,7 @@
 include = "signoff/tjb.limits.toml"
 design = "design.json"
+# 85,000 cells flat with five macros: every tool gets four times its default time
+patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
