@@ -44,6 +44,7 @@ set slow_hold [sta::worst_slack -scene slow -min]
 # lost their wires, reported 1.29 million markers at 30% of its first pass and was
 # stopped. Until that is understood the stage only measures the routed database.
 set repair_round 0
+set repaired 0
 if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
     global_route -start_incremental
     repair_design
@@ -95,6 +96,10 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
     if {![design_is_routed]} {
         error "the ECO left unrouted nets"
     }
+    check_placement -verbose
+    check_supplies
+    write_db $build/12_eco.odb
+    set repaired 1
     extract 12_eco_after
     report_slack "routed, after the ECO"
 } elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0} {
@@ -103,9 +108,11 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
 } else {
     puts "ECO: no setup or hold miss on the routed database; nothing changed"
 }
-check_placement -verbose
-check_supplies
-write_db $build/12_eco.odb
+# Extraction drops the router's patches from the database in this session, so an
+# unchanged database is copied rather than written again
+if {!$repaired} {
+    file copy -force $build/11_drt.odb $build/12_eco.odb
+}
 report_design_area
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -116,3 +116,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - not routed
      - 13,905
      - 10_global_route_overflow.rst
+   * - 11
+     - 22
+     - GDS and the whole sign-off run (floorplan of run 10)
+     - -25.9 extracted (+3.7 at global routing)
+     - -135
+     - 23.0 / 1.1 (SS / FF, extracted)
+     - 0 after 16 congestion iterations
+     - router 0, sign-off routing 0, DRC deck 101 in two rules (52 of 260 windows)
+     - 13,802
+     - 11_first_full_pass.rst

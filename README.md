@@ -2,35 +2,44 @@
 
 The track-jet builder is the per-sector clustering stage of a Level-1 trigger correlator. It takes up to 32 tracks of one phi sector every 504 cycles, builds a six-nearest-neighbour graph, scores the edges with an INT8 network on shared MAC lanes, merges the accepted edges by union-find and sends the eight highest-pT jets of every event at a fixed latency. It is one flat ASAP7 hard macro at 1.122 GHz with five SRAM macros, in an L-shaped outline whose north-east corner is left to the link-receive block's SerDes macro.
 
-![Placed layout](runs/tjb_placed.png)
+![Final layout: cells and fill, MAC lanes in blue and distance lanes in red](runs/tjb_final.png)
 
 The specification is in `doc/specification.rst` (plan, reservation table, floorplan and clocking), `doc/interface.rst` (everything seen at the ports and registers), `doc/design_review.rst` (review findings and the runs that cover them), `doc/verification.rst` (test plan) and `doc/checks.rst` (the project's own checks).
 
 ## Status
 
-The design is **not signed off**. The RTL is at full size (`MAC_LANES` = 22), passes its twelve testbench runs, coverage and mutants, and is placed on the L floorplan with setup met at SS before the clock tree. Clock trees, routing, GDS and the whole sign-off run are not done yet, so hold, clock skew, power, IR, DRC and LVS are open, and `signoff/pending` does not exist yet because no whole run has been made.
+The design is **not signed off**. The RTL is frozen at full size (`MAC_LANES` = 22) and passes its twelve testbench runs, coverage and mutants. The layout has been taken through clock trees, global and detailed routing (no router violation), fill and GDS, and one whole sign-off run has been made on it (run 11). It passed 22 checks. Setup at SS, slew on one buffer tree, clock-pin slew at TT, IR drop and two DRC rules miss, and each miss stands in `signoff/pending` with its figure. The project's own checks all pass on the final database.
+
+## RTL freeze
+
+The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11,351 um2 of cells and macros (run 11). The outline, fixed at the freeze from 54% utilization of the L with a 1.6 to 1 box, is 196.56 x 123.12 um, with the north-east notch from x 138.24 um and y 73.44 um (29.7% of the width and 40.4% of the height). The flow keeps it through `TJB_OUTLINE_AREA` in the Makefile. The last change before the freeze gated the memory enables with the reset pins, after the scan check found the first clock edge after a shift writing every memory (run 09). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Event interval | 504 cycles | 504 | runs/03, `+test=workload` | 44df13c |
-| Latency, first track word to last jet word | at most 2,016 cycles | 1,775 | runs/03, `+test=workload` | 44df13c |
-| Latency spread | 0 | 0 | runs/03, `+test=workload` | 44df13c |
-| Jets bit-exact against the reference model | every word | every word of the 12 runs | runs/03 | 44df13c |
-| Line and branch coverage | 90% | 99.4%, 99.2% | runs/03 | 44df13c |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | runs/03 | 44df13c |
-| Planned cells (specification: about 50,000) | 1.5 x the lock's 100,000 | 75,720 at 22 lanes | runs/04 | 396fe09 |
-| Setup at SS after placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | runs/06 | 396fe09 |
-| Hold at SS and FF | 0 | open: no clock tree yet | | |
-| SLVT share | at most 25% | 7.9% of 77,624 standard cells (placed, `slvt_share`) | runs/06 | 396fe09 |
-| Starting utilization of the L | 54% | 53.2% (outline rounded to the grid) | runs/04 | 396fe09 |
-| Port-register clock skew | 44.6 ps | open: no clock tree yet | | |
-| Static IR drop | 3% per rail | open: not routed | | |
-| Slice registers within 2 um after routing | 95% | open: not routed | | |
-| DRC, LVS, antennas | clean | open: not routed | | |
+| Event interval | 504 cycles | 504 | runs/09, `+test=workload` | 6fbe797 |
+| Latency, first track word to last jet word | at most 2,016 cycles | 1,775 | runs/09, `+test=workload` | 6fbe797 |
+| Latency spread | 0 | 0 | runs/09, `+test=workload` | 6fbe797 |
+| Jets bit-exact against the reference model | every word | every word of the 12 runs | runs/09 | 6fbe797 |
+| Line and branch coverage | 90% | 99.4%, 99.2% | runs/09 | 6fbe797 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, each explained in `doc/verification.rst`) | runs/09 | 6fbe797 |
+| Planned cells (specification: about 50,000) | 1.5 x the lock's 100,000 | 75,796 at 22 lanes | runs/11 | 6fbe797 |
+| Setup at SS | 0 | +3.7 ps at global routing (router's estimate); -25.9 ps on the extracted routing (25 of 32,634 endpoints, TNS -135 ps), open | runs/11 | 6fbe797 |
+| Hold at SS and FF | 0 | +21.1 and +7.5 ps at global routing (router's estimate); +1.1 ps (worst of SS, TT and FF) on the extracted routing | runs/11 | 6fbe797 |
+| Global routing overflow | 0 | 0 (24,346 on the first floorplan) | runs/10, runs/11 | 6fbe797 |
+| SLVT share | at most 25% | 11.7% of 87,097 standard cells (final, `slvt_share`) | runs/11 | 6fbe797 |
+| Utilization of the L at the freeze | 54% | 53.3% (outline rounded to the grid) | runs/11 | 6fbe797 |
+| Clock-pin slew at TT | at most 60 ps | 78.4 ps on 5 of 16,057 pins (sign-off `clocks`), open | runs/11 | 6fbe797 |
+| Port-register clock skew | 44.6 ps | 16.4 ps at SS, 13.3 at TT, 11.4 at FF (sign-off `clocks`) | runs/11 | 6fbe797 |
+| Memories unchanged by a scan shift and the return to function | every word | every word (gate level, stitched netlist) | runs/09 | 6fbe797 |
+| Static IR drop | 3% per rail | 4.6% on VDD and 3.9% on VSS at 55.9 mW, open | runs/11 | 6fbe797 |
+| Slice registers within 2 um after routing | 95% | 100% of 8,930 (farthest 0.7 um, `slice_check`) | runs/11 | 6fbe797 |
+| Routing, LVS | clean | clean: no router marker, GDS traced to the cells' pins (ASAP7 has no LVS deck) | runs/11 | 6fbe797 |
+| DRC | no class of error beyond a stock block's | 89 M6.W.2 and 12 V7.M7.EN.1 markers in 52 of 260 windows, open | runs/11 | 6fbe797 |
+| Antennas | clean | not applicable: the kit states no antenna rules | runs/11 | 6fbe797 |
 
-What is open: clock trees, routing, GDS, the whole sign-off run and the own checks on the final layout. The lane count is at its minimum of 22 and the design is still 51% over the planned 50,000 cells, because the graph builder, the jet builder and the neighbour sum came out about twice their estimates (runs/01).
+What is open, in `signoff/pending`: setup at SS (-25.9 ps on 25 endpoints), slew on one high-fanout buffer tree (31 pins over 320 ps at SS), clock-pin slew at TT (5 pins over 60 ps), IR drop (4.6% against 3%) and the two DRC rules. The scripted ECO stage measures the routed database but its repair round is switched off, because its detailed route broke down in run 11. The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). The hand-off views other than GDS and the final netlist (LEF, Liberty, SPEF, SDC) are not built yet. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Tools
 
@@ -42,15 +51,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through scan stitching after global placement, runs `signoff run --early` on that database, and holds it to the floorplan and scan targets.
+It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. It took 23 minutes on eight threads in a clean clone of commit f0d0c37.
 
 | Target | What it builds |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner, `build/flow/results/1_synth.v` |
-| `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place` | one database per stage under `build/flow/` |
+| `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place`, `cts`, `grt`, `drt`, `eco`, `final` | one database per stage under `build/flow/`, the final one at `build/flow/final/tjb.odb` |
+| `make gds` | `build/flow/final/tjb.gds`, merged by the flow's KLayout step |
+| `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, then `make own-checks` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
-| `make image` | the placed layout picture |
+| `make image`, `final-image` | the placed and the final layout pictures |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 Each stage reruns when the content of its inputs changes (content hashes in `build/flow/stamps`), not when only their dates do, and `make` rebuilds every result from the committed files. `build/` may be a link to a cache folder.
