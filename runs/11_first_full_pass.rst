@@ -127,8 +127,10 @@ passed 22 checks, and routing and LVS came clean::
 The drc and lvs failures beyond the two DRC rules were pending rows for the 18 shapes
 missing from the GDS, which the fix had also cleared. Those rows are gone from
 ``signoff/pending``, which now holds one row for each remaining miss (setup at SS, slew,
-clock-pin slew at TT, IR drop and the two DRC rules). ``runs/signoff.csv`` holds the
-figures that ``signoff run --record`` wrote.
+clock-pin slew at TT, IR drop and the two DRC rules). A run of ``--only drc,lvs`` with
+that file then gave LVS PASS and DRC OPEN. A whole run was not repeated, so the verdict
+OPEN for the whole set rests on that and on the second run's other checks.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote.
 
 .. list-table::
    :header-rows: 1
