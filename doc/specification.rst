@@ -181,7 +181,7 @@ The outline is an L: a bounding box of about 1.6 to 1 with the north-east corner
 * The back end (score chain exit, union-find, jet build, sort and output registers) sits at the east end of the south leg under the notch, above the jet pins on the south edge.
 * Macro pins (all on one edge, on M4) face the logic that they serve, with a 2 um halo.
 * The slice script places every register of the MAC lanes and distance lanes on a site computed from its RTL name (lane index to strip, bit index to row, pipeline stage to column). At least 95% must stay within 2 um of their sites after routing.
-* Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that carries the block's supply pins. Static IR drop must stay within 3% per rail.
+* Signals route on M1 to M7. The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh at a 10.8 um pitch that carries the block's supply pins. Each memory has M5 straps of its own across its supply stripes. Static IR drop must stay within 3% per rail.
 
 RTL freeze
 ~~~~~~~~~~

@@ -63,13 +63,15 @@ if {[llength $macro_pins] < 5} {
 }
 
 # CLOCK TREES
-# BUFx12 at the root and BUFx4 to BUFx8 below it keep the slew at the registers'
-# clock pins under the kit's 60 ps at the typical corner with margin at the slow one
+# BUFx12 at the root and BUFx4 to BUFx8 below it. Leaf clusters of 40 um let a few
+# ring_clk registers beside the weight RAM reach 78 ps of slew at the typical corner
+# once routed (run 11), against the kit's 60 ps, so clusters are held to 16 registers
+# within 30 um.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -sink_clustering_size 16 -sink_clustering_max_diameter 30
 
 # HANG THE MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of the same cell as the leaf buffer of the

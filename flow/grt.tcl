@@ -34,14 +34,18 @@ foreach corner {slow fast} {
 }
 unset_case_analysis [get_ports scan_en]
 set_max_fanout 24 [current_design]
-repair_design
+# The slews that the global routes give rose by up to 66 ps on the routed wires (run
+# 11), so the limit is kept with a fifth to spare
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/10_grt_congestion_design.rpt
 
+# Setup lost about 30 ps from these global routes to the extracted detailed routes in
+# run 11, so it is repaired here with that much margin
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement

@@ -389,7 +389,7 @@ foreach name {VDD VSS} {
     }
 }
 set supply_pins [lsort -unique $supply_pins]
-verdict routing_layers [expr {$settings_ok && $high_signal == 0 && $supply_layers eq {M1 M2 M5 M6 M8 M9} && [llength $supply_pins] && [lsearch -not -inline -all $supply_pins {M[89]}] eq {}}] \
+verdict routing_layers [expr {$settings_ok && $high_signal == 0 && $supply_layers eq {M1 M2 M5 M6 M7 M8 M9} && [llength $supply_pins] && [lsearch -not -inline -all $supply_pins {M[89]}] eq {}}] \
     "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high_signal signal shapes above M7, supply on {$supply_layers}, supply pins on {$supply_pins}"
 
 } message]} {
