@@ -1,20 +1,39 @@
 source [file join [file dirname [info script]] setup.tcl]
+set script [file normalize [info script]]
+
+# EXTRACTION
+# extract_parasitics rewrites every wire in the database of its own session. The
+# router's patches and most non-default rule references are lost, a later detailed
+# route finds over a million markers, and a database written after it has no patches.
+# The routed database is therefore extracted by this script in a second process, and
+# only the SPEF is read here.
+if {[info exists ::env(TJB_EXTRACT_ODB)]} {
+    read_db $::env(TJB_EXTRACT_ODB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(TJB_EXTRACT_SPEF)
+    exit
+}
+
 open_database $build/11_drt.odb
 set ::clock_tree_built 1
 read_constraints constraints/tjb_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set block [ord::get_db_block]
-
-# EXTRACTION
-# The routed wires are extracted with the platform's rules and read at both corners
 define_process_corner -ext_model_index 0 X
-proc extract {name} {
-    global build
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/$name.spef
-    read_spef -corner slow $build/$name.spef
-    read_spef -corner fast $build/$name.spef
+
+proc read_parasitics {spef} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+proc extract_apart {odb name} {
+    global build script
+    file mkdir $build/logs
+    exec env TJB_EXTRACT_ODB=$odb TJB_EXTRACT_SPEF=$build/$name.spef \
+        openroad -no_init -threads $::env(NUM_CORES) -exit $script \
+        >& $build/logs/12_eco_extract.log
+    read_parasitics $build/$name.spef
 }
 proc report_slack {label} {
     foreach corner {slow fast} {
@@ -23,7 +42,7 @@ proc report_slack {label} {
             [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
     }
 }
-extract 12_eco_before
+extract_apart $build/11_drt.odb 12_eco_before
 report_slack "routed, before the ECO"
 
 # REPAIR ON THE ROUTED DATABASE
@@ -32,29 +51,61 @@ report_slack "routed, before the ECO"
 proc cell_state {} {
     set state {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     return $state
 }
-set before [cell_state]
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
 set slow_setup [sta::worst_slack -scene slow -max]
 set fast_hold [sta::worst_slack -scene fast -min]
 set slow_hold [sta::worst_slack -scene slow -min]
-# The repair round is switched off. In run 11 its detailed route, after 93 nets had
-# lost their wires, reported 1.29 million markers at 30% of its first pass and was
-# stopped. Until that is understood the stage only measures the routed database.
+set slew_misses [sta::max_slew_violation_count]
+
+# The repair round is switched off. Its detailed route walks every tile of the block
+# in the first iteration even when only the repaired nets lack wires, and on four
+# threads it needed 28 GB and 12 minutes for the first 30% of the tiles. The machine
+# could not give it that, so the round has not yet run to its end.
 set repair_round 0
 set repaired 0
-if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
+if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0)} {
+    set cells_before [cell_state]
+    set pins_before [net_pins]
+
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
+
+    # The extracted parasitics stay on every net the repair leaves alone. A net that it
+    # changes falls back on wire load models (EST-0027), which ASAP7 does not define,
+    # so its wire is left out of the estimate. The 10 ps setup margin is meant to cover
+    # that and has not yet been checked against an extraction. Global routes can't
+    # serve as the source here (RSZ-0074 on the routed database).
+    unset_case_analysis [get_ports scan_en]
+    set_max_fanout 24 [current_design]
     repair_design
-    repair_timing -setup -setup_margin 3 -repair_tns 100
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 10 -repair_tns 100
     repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+    report_slack "routed, repaired on estimates"
+
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] &&
-            [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -63,53 +114,74 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0)} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set after [cell_state]
+
+    # Nets to route again
+    # A net is routed again when one of its cells is new, resized or moved, or when
+    # its pins changed, as happens when a buffer is removed or inputs are swapped.
+    set cells_after [cell_state]
+    set pins_after [net_pins]
     set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-            foreach iterm [$inst getITerms] {
+    set cells_changed 0
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            incr cells_changed
+            foreach iterm [[$block findInst $name] getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set changed [$net getName] $net
+                    dict set changed [$net getName] 1
                 }
             }
         }
     }
-    # Nets that lost a removed cell's pin
-    dict for {name state} $before {
-        if {[$block findInst $name] eq "NULL"} {
-            puts "removed $name"
+    set cells_removed 0
+    dict for {name state} $cells_before {
+        if {![dict exists $cells_after $name]} {
+            incr cells_removed
         }
     }
-    dict for {name net} $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    dict for {name names} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+            dict set changed $name 1
         }
     }
-    puts "ECO: [dict size $changed] nets to route again"
+    set unwired 0
+    foreach name [dict keys $changed] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
+    }
+    puts "ECO: $cells_changed cells new, resized or moved, $cells_removed removed; [dict size $changed] nets to route, $unwired of them lost their wires"
     global_route -end_incremental
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route \
-        -output_drc $build/reports/12_eco_drc.rpt -verbose 1
-    global_connect
+
+    # DETAILED ROUTING
+    detailed_route -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 20 -verbose 1
+    set markers [detailed_route_num_drvs]
+    puts "ECO detailed route: $markers violations after the last iteration"
+    if {$markers > 0} {
+        error "the ECO's detailed route left $markers violations (see $build/reports/12_eco_drc.rpt); 12_eco.odb is not written"
+    }
     if {![design_is_routed]} {
         error "the ECO left unrouted nets"
     }
+    global_connect
     check_placement -verbose
     check_supplies
     write_db $build/12_eco.odb
     set repaired 1
-    extract 12_eco_after
+
+    # The database is written, so extraction may now rewrite the wires in this session
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/12_eco_after.spef
+    read_parasitics $build/12_eco_after.spef
     report_slack "routed, after the ECO"
-} elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0} {
-    puts [format "ECO: misses left unrepaired, the repair round is off: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-        $slow_setup $slow_hold $fast_hold]
+} elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0} {
+    puts [format "ECO: misses left unrepaired, the repair round is off: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew misses" \
+        $slow_setup $slow_hold $fast_hold $slew_misses]
 } else {
-    puts "ECO: no setup or hold miss on the routed database; nothing changed"
+    puts "ECO: no setup, hold or slew miss on the routed database; nothing changed"
 }
-# Extraction drops the router's patches from the database in this session, so an
-# unchanged database is copied rather than written again
 if {!$repaired} {
     file copy -force $build/11_drt.odb $build/12_eco.odb
 }
