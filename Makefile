@@ -202,6 +202,29 @@ check-floorplan: $(BUILD)/8_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # ==============================================================================
+# HAND-OFF VIEWS
+# ==============================================================================
+# Abstract, netlist and constraints, with a timing view and SPEF for each corner, from
+# the final database. Every corner has an OpenROAD session of its own, and the last
+# session reads all views back.
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_OPENROAD := openroad -no_init -threads 2 -exit
+
+$(STAMPS)/views.in: $(STAMPS)/final.in FORCE
+	$(call stamp,flow/checks.tcl flow/views.tcl flow/views_corner.tcl $(SDC_FILES) $(STAMPS)/final.in)
+
+.PHONY: views
+views: $(VIEWS)/tjb.lef
+$(VIEWS)/tjb.lef: $(STAMPS)/views.in | $(BUILD)/final/tjb.odb
+	@mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		TJB_CORNER=$$corner $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_$$corner.log || exit 1; \
+	done
+	$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log
+
+# ==============================================================================
 # OWN CHECKS
 # ==============================================================================
 # The project's own checks beside signoff. Each prints one CHECK line, and fails on a
