@@ -328,12 +328,25 @@ signoff-function:
 signoff-early: $(BUILD)/8_place.odb
 	signoff run signoff/tjb.toml --early $(BUILD)/8_place.odb -j $(SIGNOFF_JOBS) --out $(CI)/early
 
-CI_STEPS := cases-check model-test lint signoff-function flow-ci signoff-early
+# The function checks run beside the flow, on four jobs against the flow's eight
+# threads, and their log is printed once both have ended
+CI_STEPS := cases-check model-test lint flow-ci signoff-early signoff-function
+CI_BESIDE := signoff-function
+CI_BESIDE_JOBS ?= 4
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; \
+	for step in $(CI_BESIDE); do \
+		$(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$(CI_BESIDE_JOBS) > $(CI)/$$step.log 2>&1 & \
+		echo $$! > $(CI)/$$step.pid; \
+	done; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		if echo " $(CI_BESIDE) " | grep -q " $$step "; then \
+			wait $$(cat $(CI)/$$step.pid); status=$$?; cat $(CI)/$$step.log; \
+		else \
+			$(MAKE) --no-print-directory $$step; status=$$?; \
+		fi; \
+		if [ $$status -eq 0 ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
