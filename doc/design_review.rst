@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the plan. Each finding below was shown with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
+Findings DR-1 to DR-7 are faults in the plan that were known before design work, each with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
