@@ -74,11 +74,10 @@ set fast_hold [sta::worst_slack -scene fast -min]
 set slow_hold [sta::worst_slack -scene slow -min]
 set slew_misses [sta::max_slew_violation_count]
 
-# The repair round is switched off. Its detailed route walks every tile of the block
-# in the first iteration even when only the repaired nets lack wires, and on four
-# threads it needed 28 GB and 12 minutes for the first 30% of the tiles. The machine
-# could not give it that, so the round has not yet run to its end.
-set repair_round 0
+# The round's detailed route walks every tile of the block in its first iteration,
+# however few nets lack wires: on four threads it took 28 GB and 12 minutes for the
+# first 30% of the tiles.
+set repair_round 1
 set repaired 0
 if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0)} {
     set cells_before [cell_state]
