@@ -177,9 +177,12 @@ $(BUILD)/final/tjb.png: $(STAMPS)/final_image.in | $(BUILD)/final/tjb.odb
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
+# The own checks run after a failed sign-off run too, and the target then fails
 signoff: $(BUILD)/final/tjb.gds $(BUILD)/final/tjb.png
-	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # PICTURE
 .PHONY: image

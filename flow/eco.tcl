@@ -74,18 +74,64 @@ set fast_hold [sta::worst_slack -scene fast -min]
 set slow_hold [sta::worst_slack -scene slow -min]
 set slew_misses [sta::max_slew_violation_count]
 
-# The round's detailed route walks every tile of the block in its first iteration,
-# however few nets lack wires: on four threads it took 28 GB and 12 minutes for the
-# first 30% of the tiles.
-set repair_round 1
-set repaired 0
-if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0)} {
+# CLOCK-PIN SLEW
+# The kit allows 60 ps at the registers' clock pins at TT. The slews at SS are never
+# below those at TT, so a register whose clock pin reads more than 55 ps here is
+# served by a buffer of its own beside it, with its neighbours on the same net. In
+# run 12 four bus registers west of the embedding RAM read 89 ps at TT on a gated
+# branch whose driver stood east of the RAM.
+set clock_slew_limit 55.0
+set slow_clock_pins {}
+foreach pin [get_pins */CLK] {
+    if {[get_property $pin slew_max_rise] > $clock_slew_limit || [get_property $pin slew_max_fall] > $clock_slew_limit} {
+        dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+puts "ECO: [llength [concat {*}[dict values $slow_clock_pins]]] clock pins over $clock_slew_limit ps, on [dict size $slow_clock_pins] nets"
+proc buffer_clock_pins {pins_by_net} {
+    dict for {net_name pins} $pins_by_net {
+        set points {}
+        foreach pin $pins {
+            lappend points [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+        }
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach load [get_pins -of_objects [get_nets $net_name]] {
+            if {[get_property $load direction] ne "input"} {
+                continue
+            }
+            lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x y
+            foreach point $points {
+                lassign $point px py
+                if {abs($x - $px) + abs($y - $py) <= 5000} {
+                    lappend loads $load
+                    incr sum_x $x
+                    incr sum_y $y
+                    break
+                }
+            }
+        }
+        set count [llength $loads]
+        set location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location $location \
+            -buffer_name clock_slew -net_name ${net_name}_slew
+        puts "ECO: $count clock pins of $net_name on a BUFx8 at $location"
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match {*_slew*} [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+}
+if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0 || [dict size $slow_clock_pins] > 0)} {
     set cells_before [cell_state]
     set pins_before [net_pins]
 
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
+    buffer_clock_pins $slow_clock_pins
 
     # The extracted parasitics stay on every net the repair leaves alone. A net that it
     # changes falls back on wire load models (EST-0027), which ASAP7 does not define,
@@ -175,7 +221,7 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
     write_spef $build/12_eco_after.spef
     read_parasitics $build/12_eco_after.spef
     report_slack "routed, after the ECO"
-} elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0} {
+} elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0 || [dict size $slow_clock_pins] > 0} {
     puts [format "ECO: misses left unrepaired, the repair round is off: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew misses" \
         $slow_setup $slow_hold $fast_hold $slew_misses]
 } else {
