@@ -143,10 +143,14 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
     # so its wire is left out of the estimate. The 10 ps setup margin is meant to cover
     # that and has not yet been checked against an extraction. Global routes can't
     # serve as the source here (RSZ-0074 on the routed database).
-    unset_case_analysis [get_ports scan_en]
-    set_max_fanout 24 [current_design]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
+    # repair_design runs only for slew misses: in run 12b it split a scan-enable net for
+    # fanout alone, and the router then found no access point on one of its pins
+    if {$slew_misses > 0} {
+        unset_case_analysis [get_ports scan_en]
+        set_max_fanout 24 [current_design]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -setup_margin 10 -repair_tns 100
     repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
     report_slack "routed, repaired on estimates"
@@ -194,6 +198,20 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
             dict set changed $name 1
         }
     }
+    # The other nets on the changed nets' cells lose their wires too, so that the router
+    # can reach every pin of those cells afresh (DRT-1231 otherwise)
+    set neighbours {}
+    foreach name [dict keys $changed] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            foreach other [[$iterm getInst] getITerms] {
+                set net [$other getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getITermCount] <= 64} {
+                    dict set neighbours [$net getName] 1
+                }
+            }
+        }
+    }
+    set changed [dict merge $changed $neighbours]
     set unwired 0
     foreach name [dict keys $changed] {
         set wire [[$block findNet $name] getWire]
