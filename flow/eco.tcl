@@ -126,8 +126,10 @@ proc buffer_clock_pins {pins_by_net} {
 }
 # The round's detailed route walks every tile of the block in its first iteration,
 # however few nets lack wires: on four threads it took 28 GB and 12 minutes for the
-# first 30% of the tiles.
-set repair_round 1
+# first 30% of the tiles. In run 12 it stopped twice with DRT-1231 (no access point on
+# the SE pin of u_graph.g_lane[2].u_lane.s2_index[1], a flop whose nets the round had
+# not changed), so the round is off until that is understood and the stage measures.
+set repair_round 0
 set repaired 0
 if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0 || [dict size $slow_clock_pins] > 0)} {
     set cells_before [cell_state]
