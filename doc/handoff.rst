@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. Besides the GDS, the integrator gets an abstract, a netlist, the functional constraints, and one timing view and one SPEF file for each corner. ``make views`` writes them from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. The figures in this note come from ``make views`` run on the run 11 final database. That database is not signed off (see ``signoff/pending``), so the views carry its state, including the setup miss of -25.9 ps at SS inside the block, which no port arc shows.
+The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. Besides the GDS, the integrator gets an abstract, a netlist, the functional constraints, and one timing view and one SPEF file for each corner. ``make views`` writes them from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. The table below comes from ``make views`` run on the run 11 final database, and the section Run 12 from the same target on the run 12 database (a clean clone, 7 minutes). Neither database is signed off (see ``signoff/pending``), so the views carry its state.
 
 Views
 -----
@@ -100,6 +100,42 @@ Clock-to-output is read at the locked port load of 5 fF. Setup and hold are the 
 
 Clock insertion and every clock-to-output fall from SS to FF, as they must. So do the setup and hold of the track inputs, whose clock path is longer than their data path. At the ring inputs the data path is about as long as the clock path, so their setup and hold have no corner order. The largest hold requirement at ``ring_in_valid`` is at FF.
 
+Run 12
+------
+
+On the run 12 database, with the grid of M7 straps and the 10.8 um mesh, the views read as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion
+     - 424.1
+     - 313.9
+     - 253.1
+   * - ``jet_valid`` clock-to-output
+     - 464.6
+     - 339.9
+     - 269.0
+   * - ``trk_valid`` setup, hold
+     - -201.3, 234.2
+     - -158.1, 185.1
+     - -134.5, 156.0
+   * - ``ring_in_valid`` setup, hold
+     - -21.9, 54.4
+     - -33.5, 59.7
+     - -36.3, 59.9
+   * - block slack without port drivers, setup and hold
+     - +2.4, +20.0
+     - +213.5, +4.8
+     - +317.8, -1.6
+
+Without port drivers one hold path misses by 1.6 ps at FF (TNS -1.6 ps). With the sign-off's drivers hold is +3.0 ps at FF.
+
 Integration notes
 -----------------
 
@@ -108,7 +144,7 @@ Integration notes
 * ``tjb.sdc`` counts the port budgets from the register nearest the mean clock arrival, chosen at SS: ``u_mac_array.g_lane[4].u_lane.s4_result[38]$_DFF_P_/CLK`` for ``clk`` and ``u_ring.in_word[7]$_DFF_P_/CLK`` for ``ring_clk``. It covers the functional mode only.
 * ``scan_en`` is held at 0 by case analysis in the functional mode, so it has no arc in the views, and shift mode has no view. ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed on ``clk`` and ``scan_in[7]`` and ``scan_out[7]`` on ``ring_clk``, with the functional budget of 300 ps.
 * ``rst_n`` and ``ring_rst_n`` have setup arcs only, because their assertion is asynchronous. ``jet_data[63:52]`` are reserved, tied low, and have no arc.
-* The supply pins ``VDD`` and ``VSS`` are on M9 only. In the run 11 database they are nine vertical straps each, 1.6 um wide at a pitch of 21.6 um, with each ``VDD`` strap 3.2 um east of a ``VSS`` strap. They start at y 1.07 um. The five straps east of x 137 um stop at y 72.44 um, below the notch, and the others reach y 122.05 um. The abstract obstructs M1 to M9 over the whole L, so the top connects to the block only at these pins and at the signal pins. In the timing views the supply pins appear as inputs without arcs, and the netlist has no supply ports.
+* The supply pins ``VDD`` and ``VSS`` are on M9 only. From run 12 they are vertical straps 1.6 um wide at a pitch of 10.8 um. In the run 11 database they were nine straps each at a pitch of 21.6 um, with each ``VDD`` strap 3.2 um east of a ``VSS`` strap. They start at y 1.07 um. The five straps east of x 137 um stop at y 72.44 um, below the notch, and the others reach y 122.05 um. The abstract obstructs M1 to M9 over the whole L, so the top connects to the block only at these pins and at the signal pins. In the timing views the supply pins appear as inputs without arcs, and the netlist has no supply ports.
 * ``SIZE`` is the bounding box, 196.56 x 123.12 um. The notch (x 138.24 to 196.56 um, y 73.44 to 123.12 um) has no obstruction on any layer and is left for the link-receive block's SerDes macro. The track inputs sit on M4 along its inner vertical edge at x 138.24 um. A placer that takes ``SIZE`` as occupied will not put a macro there, so the SerDes macro must be placed by hand and checked against the L.
 * Pad is not obstructed over the block, which has no shape on it.
 

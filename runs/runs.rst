@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09 and 11 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 and 12 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +126,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router 0, sign-off routing 0, DRC deck 101 in two rules (52 of 260 windows)
      - 13,802
      - 11_first_full_pass.rst
+   * - 12
+     - 22
+     - clean checkout to GDS and the whole sign-off run (grid with M7 straps)
+     - +2.4 extracted (+10.0 at global routing)
+     - 0
+     - 22.5 / 3.0 (SS / FF, extracted)
+     - 0
+     - router 0, sign-off routing 0, DRC deck 0 (258 rules)
+     - 13,888
+     - 12_clean_checkout.rst

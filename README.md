@@ -8,7 +8,7 @@ The specification is in `doc/specification.rst` (plan, reservation table, floorp
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at full size (`MAC_LANES` = 22) and passes its twelve testbench runs, coverage and mutants. The layout has been taken through clock trees, global and detailed routing (no router violation), fill and GDS, and one whole sign-off run has been made on it (run 11). It passed 22 checks. Setup at SS, slew on one buffer tree, clock-pin slew at TT, IR drop and two DRC rules miss, and each miss stands in `signoff/pending` with its figure. The project's own checks all pass on the final database.
+The design is **not signed off**. The RTL is frozen at full size (`MAC_LANES` = 22) and passes its twelve testbench runs, coverage and mutants. In run 12 a fresh clone was taken by `make signoff` through every stage to GDS and the whole sign-off run. Setup, hold, slew, IR drop, DRC, routing and LVS pass. One miss is left, the clock-pin slew at TT on four registers (89.0 ps against 60 ps), and it stands in `signoff/pending` with its figure. The project's own checks all pass on the final database.
 
 ## RTL freeze
 
@@ -25,21 +25,21 @@ The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11
 | Line and branch coverage | 90% | 99.4%, 99.2% | runs/09 | 6fbe797 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, each explained in `doc/verification.rst`) | runs/09 | 6fbe797 |
 | Planned cells (specification: about 50,000) | 1.5 x the lock's 100,000 | 75,796 at 22 lanes | runs/11 | 6fbe797 |
-| Setup at SS | 0 | +3.7 ps at global routing (router's estimate); -25.9 ps on the extracted routing (25 of 32,634 endpoints, TNS -135 ps), open | runs/11 | 6fbe797 |
-| Hold at SS and FF | 0 | +21.1 and +7.5 ps at global routing (router's estimate); +1.1 ps (worst of SS, TT and FF) on the extracted routing | runs/11 | 6fbe797 |
-| Global routing overflow | 0 | 0 (24,346 on the first floorplan) | runs/10, runs/11 | 6fbe797 |
-| SLVT share | at most 25% | 11.7% of 87,097 standard cells (final, `slvt_share`) | runs/11 | 6fbe797 |
+| Setup at SS | 0 | +10.0 ps at global routing (router's estimate); +2.4 ps on the extracted routing | runs/12 | 6fbe797 |
+| Hold at SS and FF | 0 | +25.9 and +7.5 ps at global routing (router's estimate); +3.0 ps (worst of SS, TT and FF) on the extracted routing | runs/12 | 6fbe797 |
+| Global routing overflow | 0 | 0 (24,346 on the first floorplan) | runs/10, runs/12 | 6fbe797 |
+| SLVT share | at most 25% | 12.1% of 88,005 standard cells (final, `slvt_share`) | runs/12 | 6fbe797 |
 | Utilization of the L at the freeze | 54% | 53.3% (outline rounded to the grid) | runs/11 | 6fbe797 |
-| Clock-pin slew at TT | at most 60 ps | 78.4 ps on 5 of 16,057 pins (sign-off `clocks`), open | runs/11 | 6fbe797 |
-| Port-register clock skew | 44.6 ps | 16.4 ps at SS, 13.3 at TT, 11.4 at FF (sign-off `clocks`) | runs/11 | 6fbe797 |
+| Clock-pin slew at TT | at most 60 ps | 89.0 ps on 4 of 16,057 pins (sign-off `clocks`), open | runs/12 | 6fbe797 |
+| Port-register clock skew | 44.6 ps | 21.3 ps at SS, 16.3 at TT, 13.4 at FF (sign-off `clocks`) | runs/12 | 6fbe797 |
 | Memories unchanged by a scan shift and the return to function | every word | every word (gate level, stitched netlist) | runs/09 | 6fbe797 |
-| Static IR drop | 3% per rail | 4.6% on VDD and 3.9% on VSS at 55.9 mW, open | runs/11 | 6fbe797 |
-| Slice registers within 2 um after routing | 95% | 100% of 8,930 (farthest 0.7 um, `slice_check`) | runs/11 | 6fbe797 |
-| Routing, LVS | clean | clean: no router marker, GDS traced to the cells' pins (ASAP7 has no LVS deck) | runs/11 | 6fbe797 |
-| DRC | no class of error beyond a stock block's | 89 M6.W.2 and 12 V7.M7.EN.1 markers in 52 of 260 windows, open | runs/11 | 6fbe797 |
-| Antennas | clean | not applicable: the kit states no antenna rules | runs/11 | 6fbe797 |
+| Static IR drop | 3% per rail | 1.55% on VDD and 1.83% on VSS at 56.4 mW (sign-off `ir`) | runs/12 | 6fbe797 |
+| Slice registers within 2 um after routing | 95% | 100% of 8,930 (farthest 1.1 um, `slice_check`) | runs/12 | 6fbe797 |
+| Routing, LVS | clean | clean: no router marker, GDS traced to the cells' pins (ASAP7 has no LVS deck) | runs/12 | 6fbe797 |
+| DRC | no class of error beyond a stock block's | 0 violations of 258 rules (sign-off `drc`; 89 M6.W.2 and 12 V7.M7.EN.1 markers in run 11) | runs/12 | 6fbe797 |
+| Antennas | clean | not applicable: the kit states no antenna rules | runs/12 | 6fbe797 |
 
-What is open, in `signoff/pending`: setup at SS (-25.9 ps on 25 endpoints), slew on one high-fanout buffer tree (31 pins over 320 ps at SS), clock-pin slew at TT (5 pins over 60 ps), IR drop (4.6% against 3%) and the two DRC rules. The scripted ECO stage measures the routed database but its repair round is switched off, because its detailed route broke down in run 11. The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). The hand-off views other than GDS and the final netlist (LEF, Liberty, SPEF, SDC) are not built yet. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record`.
+What is open, in `signoff/pending`: the clock-pin slew at TT on four bus registers west of the embedding RAM, whose gated branch is driven from east of it. The scripted ECO stage finds them and buffers them, but its detailed route stopped twice with DRT-1231 on an unchanged flop's pin (runs/12), so its repair round is off and the stage only measures. The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). `make views` writes the hand-off views (`doc/handoff.rst`), whose figures come from run 11's database. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record` (run 12).
 
 ## Tools
 
@@ -51,13 +51,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. It took 23 minutes on eight threads in a clean clone of commit f0d0c37.
+It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. It took 19 minutes in a clean clone of commit 949de05 with three flow threads and three sign-off jobs, while a detailed route held eight cores of the same machine (`runs/12_ci_excerpt.txt`).
 
 | Target | What it builds |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner, `build/flow/results/1_synth.v` |
 | `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place`, `cts`, `grt`, `drt`, `eco`, `final` | one database per stage under `build/flow/`, the final one at `build/flow/final/tjb.odb` |
 | `make gds` | `build/flow/final/tjb.gds`, merged by the flow's KLayout step |
+| `make views` | abstract LEF, netlist, SDC, and a Liberty view and SPEF for each of SS, TT and FF, under `build/flow/views/` (`doc/handoff.rst`) |
 | `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, then `make own-checks` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
