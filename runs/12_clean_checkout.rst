@@ -258,4 +258,6 @@ Continuous integration
 ``make ci`` (commit 949de05, the function checks beside the flow) passed in a clean
 clone with an empty HOME: 6 of 6 steps in 19 minutes 18 seconds, with three flow threads
 and three sign-off jobs while this run's detailed router held eight cores of the same
-machine. Its figures are in ``runs/12_ci_excerpt.txt``.
+machine. On the landing commit 7db56e8, with the default settings (eight flow threads,
+four sign-off jobs) on an otherwise idle machine, it passed 6 of 6 in 16 minutes 20
+seconds (``runs/12_ci_excerpt.txt``).
