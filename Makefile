@@ -48,10 +48,11 @@ SDC_FILES := constraints/tjb_common.sdc constraints/tjb_func.sdc constraints/tjb
 STAGE_TCL := flow/setup.tcl flow/checks.tcl
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
-# change, so a stage reruns on new content and never on a new date alone.
+# change, so a stage reruns on new content and never on a new date alone. Paths are
+# written relative to the checkout, so a checkout laid anew elsewhere keeps its stamps.
 define stamp
 	@mkdir -p $(STAMPS)
-	@(sha256sum $(1); echo "$(2)") > $@.new
+	@(sha256sum $(1) | sed 's| $(CURDIR)/| |'; echo "$(2)") > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
