@@ -15,6 +15,31 @@ if {[info exists ::env(TJB_EXTRACT_ODB)]} {
     exit
 }
 
+# ROUTING
+# The edited database, whose signal wires are all destroyed and whose global routes
+# stay as guides, is routed in a process of its own: the main session keeps its
+# timing graph, and the router's peak (about 30 GB on eight threads) comes on its own.
+if {[info exists ::env(TJB_ECO_ROUTE_ODB)]} {
+    open_database $::env(TJB_ECO_ROUTE_ODB)
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    detailed_route -output_drc $build/reports/12_eco_drc.rpt -drc_report_iter_step 5 \
+        -droute_end_iter 20 -verbose 1
+    set markers [detailed_route_num_drvs]
+    puts "ECO detailed route: $markers violations after the last iteration"
+    if {$markers > 0} {
+        error "the ECO's detailed route left $markers violations (see $build/reports/12_eco_drc.rpt)"
+    }
+    if {![design_is_routed]} {
+        error "the ECO left unrouted nets"
+    }
+    global_connect
+    check_placement -verbose
+    check_supplies
+    write_db $::env(TJB_ECO_ROUTED_ODB)
+    exit
+}
+
 open_database $build/11_drt.odb
 set ::clock_tree_built 1
 read_constraints constraints/tjb_func.sdc
@@ -32,7 +57,7 @@ proc extract_apart {odb name} {
     file mkdir $build/logs
     exec env TJB_EXTRACT_ODB=$odb TJB_EXTRACT_SPEF=$build/$name.spef \
         openroad -no_init -threads $::env(NUM_CORES) -exit $script \
-        >& $build/logs/12_eco_extract.log
+        >& $build/logs/${name}_extract.log
     read_parasitics $build/$name.spef
 }
 proc report_slack {label} {
@@ -126,10 +151,8 @@ proc buffer_clock_pins {pins_by_net} {
 }
 # The round's detailed route walks every tile of the block in its first iteration,
 # however few nets lack wires: on four threads it took 28 GB and 12 minutes for the
-# first 30% of the tiles. In run 12 it stopped twice with DRT-1231 (no access point on
-# the SE pin of u_graph.g_lane[2].u_lane.s2_index[1], a flop whose nets the round had
-# not changed), so the round is off until that is understood and the stage measures.
-set repair_round 0
+# first 30% of the tiles.
+set repair_round 1
 set repaired 0
 if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0 || [dict size $slow_clock_pins] > 0)} {
     set cells_before [cell_state]
@@ -200,20 +223,6 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
             dict set changed $name 1
         }
     }
-    # The other nets on the changed nets' cells lose their wires too, so that the router
-    # can reach every pin of those cells afresh (DRT-1231 otherwise)
-    set neighbours {}
-    foreach name [dict keys $changed] {
-        foreach iterm [[$block findNet $name] getITerms] {
-            foreach other [[$iterm getInst] getITerms] {
-                set net [$other getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getITermCount] <= 64} {
-                    dict set neighbours [$net getName] 1
-                }
-            }
-        }
-    }
-    set changed [dict merge $changed $neighbours]
     set unwired 0
     foreach name [dict keys $changed] {
         set wire [[$block findNet $name] getWire]
@@ -222,29 +231,55 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
             incr unwired
         }
     }
-    puts "ECO: $cells_changed cells new, resized or moved, $cells_removed removed; [dict size $changed] nets to route, $unwired of them lost their wires"
+    puts "ECO: $cells_changed cells new, resized or moved, $cells_removed removed; [dict size $changed] nets changed, $unwired of them lost their wires"
     global_route -end_incremental
 
+
     # DETAILED ROUTING
-    detailed_route -output_drc $build/reports/12_eco_drc.rpt -droute_end_iter 20 -verbose 1
-    set markers [detailed_route_num_drvs]
-    puts "ECO detailed route: $markers violations after the last iteration"
-    if {$markers > 0} {
-        error "the ECO's detailed route left $markers violations (see $build/reports/12_eco_drc.rpt); 12_eco.odb is not written"
+    # Run 13 routed the changed nets alone, with every other wire kept. Three times the
+    # detailed route stopped with DRT-1231, each time on an untouched flop's pin (SE of
+    # u_graph.g_lane[2].u_lane.s2_index[1], D of
+    # u_jet_build.g_cluster[28].cluster_entry[27], SE of
+    # u_mac_array.g_lane[18].u_lane.s0_next_query[1]), in the first and the third
+    # iteration, after the net named by the stop before had lost its wires. The router
+    # raises it when an existing wire of a net meets a pin inside a routing tile and
+    # none of that pin's access points, which it computes afresh, lies in the tile.
+    # Every signal wire is therefore destroyed, the global routes stay as guides, and
+    # the whole block is routed again, as the detailed-routing stage routes it.
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
     }
-    if {![design_is_routed]} {
-        error "the ECO left unrouted nets"
+    puts "ECO: every signal wire destroyed ($unwired nets more); the global routes stay as guides"
+    write_db $build/12_eco_edit.odb
+    set routed_odb $build/12_eco_routed.odb
+    file delete -force $routed_odb
+    set log $build/logs/12_eco_route.log
+    set failed [catch {exec env TJB_ECO_ROUTE_ODB=$build/12_eco_edit.odb TJB_ECO_ROUTED_ODB=$routed_odb \
+        openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $log} result]
+    set stream [open $log]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^ECO |^\[ERROR|^Error|DRT-0199|^\[INFO DRT-0195\]} $line]} {
+            puts "route: $line"
+        }
     }
-    global_connect
-    check_placement -verbose
-    check_supplies
-    write_db $build/12_eco.odb
+    close $stream
+    if {$failed || ![file exists $routed_odb]} {
+        error "ECO: the detailed route failed (see $log); 12_eco.odb is not written"
+    }
+    file rename -force $routed_odb $build/12_eco.odb
     set repaired 1
 
-    # The database is written, so extraction may now rewrite the wires in this session
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $build/12_eco_after.spef
-    read_parasitics $build/12_eco_after.spef
+    # The routed netlist is the edited one, so the extraction of the routed database
+    # applies to this session
+    extract_apart $build/12_eco.odb 12_eco_after
     report_slack "routed, after the ECO"
 } elseif {$slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $slew_misses > 0 || [dict size $slow_clock_pins] > 0} {
     puts [format "ECO: misses left unrepaired, the repair round is off: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew misses" \
@@ -254,6 +289,9 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
 }
 if {!$repaired} {
     file copy -force $build/11_drt.odb $build/12_eco.odb
+    # file copy keeps the routed database's date, which make would take as older
+    # than the stage's stamp
+    file mtime $build/12_eco.odb [clock seconds]
 }
 report_design_area
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
