@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. Besides the GDS, the integrator gets an abstract, a netlist, the functional constraints, and one timing view and one SPEF file for each corner. ``make views`` writes them from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. The table below comes from ``make views`` run on the run 11 final database, and the section Run 12 from the same target on the run 12 database (a clean clone, 7 minutes). Neither database is signed off (see ``signoff/pending``), so the views carry its state.
+The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. Besides the GDS, the integrator gets an abstract, a netlist, the functional constraints, and one timing view and one SPEF file for each corner. ``make views`` writes them from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. The table below comes from ``make views`` run on the run 11 final database, the section Run 12 from the same target on the run 12 database (a clean clone, 7 minutes), and the section Run 13 from the run 13 database, the first whose sign-off has no open item.
 
 Views
 -----
@@ -136,11 +136,51 @@ On the run 12 database, with the grid of M7 straps and the 10.8 um mesh, the vie
 
 Without port drivers one hold path misses by 1.6 ps at FF (TNS -1.6 ps). With the sign-off's drivers hold is +3.0 ps at FF.
 
+Run 13
+------
+
+On the run 13 database, after the ECO stage's buffer for four clock pins, its 13 hold buffers and a new detailed route of the whole block, the views read as follows (ps), from ``make views`` run beside the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion
+     - 426.5
+     - 316.5
+     - 255.6
+   * - ``ring_clk`` insertion
+     - 158.8
+     - 127.6
+     - 109.8
+   * - ``jet_valid`` clock-to-output
+     - 464.0
+     - 339.5
+     - 268.6
+   * - ``trk_valid`` setup, hold
+     - -202.8, 235.9
+     - -159.6, 186.8
+     - -136.0, 157.9
+   * - ``ring_in_valid`` setup, hold
+     - -20.4, 53.0
+     - -32.2, 58.3
+     - -35.1, 58.5
+   * - block slack without port drivers, setup and hold
+     - +12.4, +25.7
+     - +220.7, +13.4
+     - +325.2, +4.0
+
+Without port drivers the worst hold path at FF now ends at the SI pin of ``u_graph.g_lane[0].u_lane.s0_next_live`` with +4.0 ps. The view checks passed (255 ports, 88,024 instances, 87,599 nets), and ``tjb.sdc`` with ``tjb_ss.spef`` gave the SS session's slack again (+12.4 ps setup, +25.7 ps hold).
+
 Integration notes
 -----------------
 
 * ``clk`` and ``ring_clk`` are clock pins in the views, with the insertion delays above as clock tree path arcs. Every check and clock-to-output counts from the clock pin, so the track inputs have a negative setup and a hold of about one insertion delay (238 ps at SS for ``trk_valid``). The top's tree should reach the block's clock pins about one insertion delay before it reaches the top's own registers.
-* Neither the views nor ``tjb.sdc`` set a driving cell. The block's own sign-off drives every input with ``BUFx2_ASAP7_75t_L`` and loads every port with 5 fF. Without the drivers, hold from ``scan_in`` to the first flop of a chain misses by up to 0.7 ps at TT and 7.9 ps at FF (five chains at FF, the worst from ``scan_in[6]`` to a distance-lane flop), where the sign-off with drivers read +1.1 ps at FF. These are port paths, so the requirement stands in the views' hold arcs and must be met at the top.
+* Neither the views nor ``tjb.sdc`` set a driving cell. The block's own sign-off drives every input with ``BUFx2_ASAP7_75t_L`` and loads every port with 5 fF. On the run 11 database, without the drivers, hold from ``scan_in`` to the first flop of a chain missed by up to 0.7 ps at TT and 7.9 ps at FF (five chains at FF, the worst from ``scan_in[6]`` to a distance-lane flop), where the sign-off with drivers read +1.1 ps at FF. These are port paths, so the requirement stands in the views' hold arcs and must be met at the top. On the run 13 database no hold path without drivers is below +4.0 ps at FF.
 * ``tjb.sdc`` counts the port budgets from the register nearest the mean clock arrival, chosen at SS: ``u_mac_array.g_lane[4].u_lane.s4_result[38]$_DFF_P_/CLK`` for ``clk`` and ``u_ring.in_word[7]$_DFF_P_/CLK`` for ``ring_clk``. It covers the functional mode only.
 * ``scan_en`` is held at 0 by case analysis in the functional mode, so it has no arc in the views, and shift mode has no view. ``scan_in[6:0]`` and ``scan_out[6:0]`` are timed on ``clk`` and ``scan_in[7]`` and ``scan_out[7]`` on ``ring_clk``, with the functional budget of 300 ps.
 * ``rst_n`` and ``ring_rst_n`` have setup arcs only, because their assertion is asynchronous. ``jet_data[63:52]`` are reserved, tied low, and have no arc.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 and 12 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11, 12 and 13 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router 0, sign-off routing 0, DRC deck 0 (258 rules)
      - 13,888
      - 12_clean_checkout.rst
+   * - 13
+     - 22
+     - ECO stage on run 12's routing (clock-pin buffer, hold repair, block routed again), GDS and the whole sign-off run: SIGNOFF PASS
+     - +12.4 extracted (+11.3 on the ECO's estimate)
+     - 0
+     - 23.3 / 3.6 (SS / FF, extracted)
+     - 0 (run 12's global routes)
+     - router 0, sign-off routing 0, DRC deck 0 (258 rules)
+     - 13,889
+     - 13_clock_pin_eco.rst

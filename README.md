@@ -8,7 +8,7 @@ The specification is in `doc/specification.rst` (plan, reservation table, floorp
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at full size (`MAC_LANES` = 22) and passes its twelve testbench runs, coverage and mutants. In run 12 a fresh clone was taken by `make signoff` through every stage to GDS and the whole sign-off run. Setup, hold, slew, IR drop, DRC, routing and LVS pass. One miss is left, the clock-pin slew at TT on four registers (89.0 ps against 60 ps), and it stands in `signoff/pending` with its figure. The project's own checks all pass on the final database.
+`make signoff` ends in **SIGNOFF PASS** (run 13: 28 checks passed, none open, and frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks all pass on the same final database. `signoff/pending` is empty. The RTL is frozen at full size (`MAC_LANES` = 22) and passes its twelve testbench runs, coverage and mutants. In run 12 a fresh clone was taken by `make signoff` through every stage to GDS and the whole sign-off run, with one miss left, the clock-pin slew at TT on four registers. In run 13 the scripted ECO stage gave those registers a buffer of their own, repaired hold on the estimate, and routed the block again from its global routes; every stage before it was current by content hash from run 12, so run 13 is not a clean checkout of its own.
 
 ## RTL freeze
 
@@ -25,21 +25,21 @@ The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11
 | Line and branch coverage | 90% | 99.4%, 99.2% | runs/09 | 6fbe797 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, each explained in `doc/verification.rst`) | runs/09 | 6fbe797 |
 | Planned cells (specification: about 50,000) | 1.5 x the lock's 100,000 | 75,796 at 22 lanes | runs/11 | 6fbe797 |
-| Setup at SS | 0 | +10.0 ps at global routing (router's estimate); +2.4 ps on the extracted routing | runs/12 | 6fbe797 |
-| Hold at SS and FF | 0 | +25.9 and +7.5 ps at global routing (router's estimate); +3.0 ps (worst of SS, TT and FF) on the extracted routing | runs/12 | 6fbe797 |
+| Setup at SS | 0 | +10.0 ps at global routing (router's estimate); +12.4 ps on the extracted routing after the ECO stage (sign-off `slack`) | runs/12, runs/13 | 6fbe797 |
+| Hold at SS and FF | 0 | +25.9 and +7.5 ps at global routing (router's estimate); +23.3 ps at SS, +12.0 at TT and +3.6 at FF on the extracted routing after the ECO stage (sign-off `slack`) | runs/12, runs/13 | 6fbe797 |
 | Global routing overflow | 0 | 0 (24,346 on the first floorplan) | runs/10, runs/12 | 6fbe797 |
-| SLVT share | at most 25% | 12.1% of 88,005 standard cells (final, `slvt_share`) | runs/12 | 6fbe797 |
+| SLVT share | at most 25% | 12.1% of 88,019 standard cells (final, `slvt_share`) | runs/13 | 6fbe797 |
 | Utilization of the L at the freeze | 54% | 53.3% (outline rounded to the grid) | runs/11 | 6fbe797 |
-| Clock-pin slew at TT | at most 60 ps | 89.0 ps on 4 of 16,057 pins (sign-off `clocks`), open | runs/12 | 6fbe797 |
-| Port-register clock skew | 44.6 ps | 21.3 ps at SS, 16.3 at TT, 13.4 at FF (sign-off `clocks`) | runs/12 | 6fbe797 |
+| Clock-pin slew at TT | at most 60 ps | 40.4 ps, none of 16,057 pins over (sign-off `clocks`; 89.0 ps on 4 pins before the ECO stage, run 12) | runs/13 | 6fbe797 |
+| Port-register clock skew | 44.6 ps | 21.4 ps at SS, 16.4 at TT, 13.4 at FF (sign-off `clocks`) | runs/13 | 6fbe797 |
 | Memories unchanged by a scan shift and the return to function | every word | every word (gate level, stitched netlist) | runs/09 | 6fbe797 |
-| Static IR drop | 3% per rail | 1.55% on VDD and 1.83% on VSS at 56.4 mW (sign-off `ir`) | runs/12 | 6fbe797 |
-| Slice registers within 2 um after routing | 95% | 100% of 8,930 (farthest 1.1 um, `slice_check`) | runs/12 | 6fbe797 |
-| Routing, LVS | clean | clean: no router marker, GDS traced to the cells' pins (ASAP7 has no LVS deck) | runs/12 | 6fbe797 |
-| DRC | no class of error beyond a stock block's | 0 violations of 258 rules (sign-off `drc`; 89 M6.W.2 and 12 V7.M7.EN.1 markers in run 11) | runs/12 | 6fbe797 |
+| Static IR drop | 3% per rail | 1.55% on VDD and 1.83% on VSS at 56.4 mW (sign-off `ir`) | runs/13 | 6fbe797 |
+| Slice registers within 2 um after routing | 95% | 100% of 8,930 (farthest 1.1 um, `slice_check`) | runs/13 | 6fbe797 |
+| Routing, LVS | clean | clean: no router marker, GDS traced to the cells' pins (ASAP7 has no LVS deck) | runs/13 | 6fbe797 |
+| DRC | no class of error beyond a stock block's | 0 violations of 258 rules (sign-off `drc`; 89 M6.W.2 and 12 V7.M7.EN.1 markers in run 11) | runs/13 | 6fbe797 |
 | Antennas | clean | not applicable: the kit states no antenna rules | runs/12 | 6fbe797 |
 
-What is open, in `signoff/pending`: the clock-pin slew at TT on four bus registers west of the embedding RAM, whose gated branch is driven from east of it. The scripted ECO stage finds them and buffers them, but its detailed route stopped twice with DRT-1231 on an unchanged flop's pin (runs/12), so its repair round is off and the stage only measures. The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). `make views` writes the hand-off views (`doc/handoff.rst`), whose figures come from run 11's database. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record` (run 12).
+Nothing is open in `signoff/pending`. Setup (+12.4 ps at SS) and hold (+3.6 ps at FF) pass with little room. The ECO stage's detailed route, which redoes the whole block in about 1 hour 50 minutes, replaced a route of the changed nets alone that stopped three times with DRT-1231 on untouched pins (runs/13). The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). `make views` writes the hand-off views (`doc/handoff.rst`), whose latest figures come from run 13's database. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record` (run 13).
 
 ## Tools
 
