@@ -160,3 +160,12 @@ Times and what was not run
   figures above are.
 * Routing the changed nets alone was given up, not mended. Why the router computed
   access points away from the existing wires' ends on three untouched pins is not known.
+
+Continuous integration
+----------------------
+
+``make ci`` passed 6 of 6 in clean clones with an empty HOME: on commit bc16f75 (the
+relative stamps) in 18 minutes 15 seconds with three flow threads and three sign-off jobs
+beside the ECO stage's route, and on the record commit 3c885da with the default settings
+(eight flow threads, four sign-off jobs) on an otherwise idle machine in 20 minutes 44
+seconds (``runs/13_ci_excerpt.txt``), against 16 minutes 20 seconds on commit 7db56e8.

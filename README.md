@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. It took 16 minutes in a clean clone of commit 7db56e8 with an empty HOME and the default settings (`runs/12_ci_excerpt.txt`).
+It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. It took 21 minutes in a clean clone of commit 3c885da with an empty HOME and the default settings (`runs/13_ci_excerpt.txt`; 16 minutes on commit 7db56e8, `runs/12_ci_excerpt.txt`).
 
 | Target | What it builds |
 |---|---|
