@@ -72,3 +72,8 @@ max = 2016
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 54% utilization of the L gives a 196.56 x 123.12 um box
+[[goal]]
+figure = "die_area_um2"
+max = 24201
