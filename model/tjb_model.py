@@ -247,3 +247,18 @@ def run_event(tracks, weights):
 
 def event_jets(tracks, weights):
     return run_event(tracks, weights).jets
+
+
+# SETTINGS TRANSFER
+
+PULL_HOLDOFF = 40   # cycles after the core reset ends before the first request
+
+
+def first_request(due, reset_end, holdoff=PULL_HOLDOFF):
+    """Cycle in which the first request after a core reset starts, from the cycle in which the pull
+    falls due and the first cycle out of reset. A pull that falls due during the hold-off stays due and
+    starts once the hold-off has passed. By then the ring has dropped the acknowledge of any transfer
+    that the reset cut, so this transfer completes in the first window after the reset. An event whose
+    trk_first comes in that window takes the settings that the station holds when it answers this
+    request, and the reset value (set 0) only when the ring answers with it."""
+    return max(due, reset_end + holdoff)

@@ -61,6 +61,8 @@ JET_LATENCY = 1768
 XFER_CYCLE = 9
 CORE_RESET_MIN = 8
 RING_RESET_MIN = 4
+RESET_SYNC = 3
+PULL_HOLDOFF = model.PULL_HOLDOFF
 
 
 def ring_rise(m):
@@ -112,6 +114,7 @@ class Run:
         self.ring_cycle = 1
         self.end_cycle = None
         self.figures = False
+        self.exact = False
         self.bursts = []
 
     # track stream
@@ -127,7 +130,7 @@ class Run:
 
     def core_reset(self, cycle, length=CORE_RESET_MIN):
         self.track.append((cycle, 0x20, length))
-        return cycle + length + 3
+        return cycle + length + RESET_SYNC
 
     def track_random(self, cycle, length):
         self.track.append((cycle, 0x30, length))
@@ -213,6 +216,7 @@ class Transfer:
     snapshot: dict = None
     skip: object = False
     cut: bool = False
+    first: bool = False
     resolved: bool = False
     late_errors: set = field(default_factory=set)
 
@@ -248,6 +252,8 @@ class Predictor:
         # core side
         self.core_resets = []
         self.in_reset = True
+        self.reset_end = None
+        self.after_reset = False
         self.core_random = False
         self.epoch = 0
         self.origin = None
@@ -352,7 +358,9 @@ class Predictor:
 
     def on_core_rise(self, time, cycle):
         self.in_reset = False
-        self.start_counter(cycle + 3, False)
+        self.reset_end = cycle + RESET_SYNC
+        self.after_reset = True
+        self.start_counter(self.reset_end, False)
 
     def on_core_random(self, time, until):
         if self.phased and self.events:
@@ -476,13 +484,22 @@ class Predictor:
     def on_request(self, time, epoch, k):
         if epoch != self.epoch or self.in_reset:
             return
-        transfer = Transfer(k, time)
+        start = model.first_request(time, self.reset_end, PULL_HOLDOFF)
+        if start > time:
+            self.push(start, "request", epoch, k)
+            return
+
+        # The first transfer after a core reset is settled on the core side, because the hold-off
+        # outlasts the acknowledge of any transfer that the reset cut. A cut transfer can still have
+        # left the ring with either status, so the ring side stays loose.
+        transfer = Transfer(k, time, first=self.after_reset)
         if self.cut_time is not None and time - self.cut_time < 150:
             transfer.skip = "maybe"
         elif time - self.last_request < 40:
             return
         elif time - self.last_request < self.SETTLE:
             transfer.skip = "maybe"
+        self.after_reset = False
         self.last_request = time
         self.transfers.append(transfer)
         self.push(time + 4, "snapshot", transfer)
@@ -550,6 +567,9 @@ class Predictor:
             if time > request + WINDOW - 20:
                 self.fail("a transfer held by a ring reset may end after the window boundary", time)
         elif overlap:
+            # A ring reset near the request can take effect before or after the station answers, so
+            # the transfer carries the old CTRL or the reset value. This holds for the first transfer
+            # after a core reset too.
             captured = self.capture(request - self.CTRL_BEFORE, overlap[-1][1] + self.CAPTURE)
             if captured is not ANY:
                 captured = captured | {(0, 1)}
@@ -559,7 +579,7 @@ class Predictor:
         transfer.resolved = True
 
         # core half
-        settled = transfer.skip is False and not transfer.cut
+        settled = (transfer.skip is False or transfer.first) and not transfer.cut
         if not transfer.cut and not self.in_reset:
             if captured is ANY or (self.pulled is ANY and not settled):
                 self.pulled = ANY
@@ -1356,11 +1376,33 @@ def core_cell(run, rng, origin, delay, ring=False, ring_lead=0):
 
 
 SWEEP = list(range(0, 100, 8))
+TRANSFER_SWEEP = list(range(-6, 96))   # rst_n falls this many cycles after the pull starts
+
+
+def telling_event(rng, sets, number):
+    """A full event whose jets on the given set differ from those on set 0."""
+    for _ in range(50):
+        tracks = physics_event(rng, 32)
+        if model.event_jets(tracks, sets[number]) != model.event_jets(tracks, sets[0]):
+            return tracks
+    raise GenError(f"no event tells set {number} from set 0")
+
+
+def transfer_cell(run, rng, origin, offset, sets, number):
+    """An event at once after the previous reset, then the core reset in the fifth window, offset cycles
+    after its pull starts. Windows 1 to 4 have no tracks, because their jets are dropped by the reset."""
+    run.event(origin, telling_event(rng, sets, number))
+    reset = origin + 4 * WINDOW + XFER_CYCLE + offset
+    restart = reset + CORE_RESET_MIN + RESET_SYNC
+    ignored_words(run, rng, reset + 1, restart)
+    run.core_reset(reset)
+    return restart
 
 
 def run_reset_core(cache):
     rng = random.Random(1001)
     run = Run("reset_core", "rst_n alone, at its minimum length, across a settings transfer")
+    run.exact = True
     ready = startup(run)
     run.track_random(ready, 900)
     run.ring_random(80, PASS | DONE | READS | WRITE_OTHER, ready)
@@ -1378,6 +1420,10 @@ def run_reset_core(cache):
 
     for delay in SWEEP:
         origin = core_cell(run, rng, origin, delay)
+
+    # core reset in every cycle of a transfer, each followed at once by an event that must take set 3
+    for offset in TRANSFER_SWEEP:
+        origin = transfer_cell(run, rng, origin, offset, sets, 3)
     for k in range(2):
         run.event(origin + WINDOW * k, physics_event(rng, 32))
     end_after(run, origin, 1)
@@ -1508,6 +1554,8 @@ def build():
         check_schedule(run)
         bursts = Predictor(run, cache).predict()
         bursts = [b for b in bursts if b["cycle"] + 8 < run.end_cycle]
+        if run.exact and any(len(b["sets"]) != 1 for b in bursts if b["source"] is not None):
+            raise GenError(f"{run.name}: an event has more than one possible set")
         files.update(render(run, bursts))
         real = sum(1 for b in bursts if b["source"] is not None)
         double = sum(1 for b in bursts if len(b["words"]) > 1)
