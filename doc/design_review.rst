@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings DR-1 to DR-7 are faults in the plan that were known before design work, each with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
+Findings DR-1 to DR-7 are faults in the plan that were known before design work, each with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. Finding V-1 is a case on which the interface note and the verification plan gave different outcomes. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +62,11 @@ Findings DR-1 to DR-7 are faults in the plan that were known before design work,
      - serious
      - The event entering W1 at a boundary takes the pulled value directly.
      - ``reset_core``
+   * - V-1
+     - ``rst_n`` alone cuts a settings transfer while the ring holds set 3, and ``trk_first`` follows at once. The interface note says the first transfer after the reset carries the current values, while the verification plan let the event take set 0 or set 3 when the acknowledge of the cut transfer was still high as the pull fell due. A fixed-latency trigger needs one result.
+     - minor
+     - No RTL change. The 40-cycle hold-off outlasts the acknowledge of the cut transfer, so the first request rises 44 cycles after ``rst_n`` rises and the core holds the answer within 91 cycles, long before the event's first boundary at 508 cycles or more. The event takes the set that the station holds when it answers that request (interface note, Resets), and the bench expects that one set.
+     - ``reset_core`` (``rst_n`` in each of 102 cycles across a transfer, one set expected)
    * - Skew bar
      - Raised as a minor finding on the port-register skew bar. The bar for ASAP7 is the larger of 5% of the period and 30 ps, which is 44.6 ps at 0.891 ns, so the plan's figure stands.
      - none

@@ -224,7 +224,7 @@ Address  Name          Type  Reset    Fields
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
-Once in every window a four-phase transfer falls due at window cycle 8 of the free-running counter (phased or not). It starts then if the previous transfer has ended and the acknowledge is low, and otherwise as soon as both hold, within the same window. The core raises no request in the first 40 cycles after its reset. In the transfer the core raises a request with its status (sets in use, error counters, flags), the ring station answers with ``CTRL.set`` and ``CTRL.jet_enable``, and both halves then return to idle. The core applies the pulled settings at the next window boundary: the event entering its second window takes the pulled set. A transfer takes about 8 ring cycles, so it ends well inside the window. After the core reset the core uses set 0 with the jet output enabled until its first transfer completes.
+Once in every window a four-phase transfer falls due at window cycle 8 of the free-running counter (phased or not). It starts then if the previous transfer has ended and the acknowledge is low, and otherwise as soon as both hold, within the same window. The core raises no request in the first 40 cycles after its reset ends, and a transfer that falls due in them starts when they have passed. In the transfer the core raises a request with its status (sets in use, error counters, flags), the ring station answers with ``CTRL.set`` and ``CTRL.jet_enable``, and both halves then return to idle. The core applies the pulled settings at the next window boundary: the event entering its second window takes the pulled set. A transfer takes about 8 ring cycles, so it ends well inside the window. After the core reset the core uses set 0 with the jet output enabled until its first transfer completes.
 
 Resets
 ------
@@ -246,6 +246,8 @@ Reset              Minimum length            Effect
 =================  ========================  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. A reset is synchronized in its own clock domain, so it takes effect and ends three cycles of that clock after its pin changes. The first track word accepted after ``rst_n`` rises is the one sampled at the fourth rising edge of ``clk`` after the rise, and the first ring word accepted after ``ring_rst_n`` rises is the one sampled at the fourth rising edge of ``ring_clk``. Words before them are ignored and not counted. Either reset may come at any time, alone or with the other, and the two halves of the settings transfer come back in step, so the first transfer after any reset carries the current values.
+
+A core reset alone may cut a settings transfer in any of its cycles. The ring drops the acknowledge of the cut transfer within about 45 ns of the fall of ``rst_n``, before the hold-off ends, so the first request after the reset always rises 44 cycles after ``rst_n`` rises and is never held over to a later window. The core holds the answer at most 91 cycles after the rise (104 with a metastable sample in both synchronizers), and the first window boundary of any event after the reset comes at least 508 cycles after the rise. An event whose ``trk_first`` is on the pins within 34 cycles of the rise therefore takes the ``CTRL.set`` and ``CTRL.jet_enable`` that the station holds when it answers the first request after the reset. A later event takes the last transfer before its second window, as usual. No event after a core reset takes the reset value (set 0) unless the station answers with it, which needs a ring reset or a ``CTRL`` write near that request (see Where requests meet).
 
 A low ``ring_rst_n`` blocks the weight RAM's write port at once, before the reset takes effect in the station. A weight write whose ``WDATA_HI`` word is sampled in the two ``ring_clk`` cycles before ``ring_rst_n`` falls, or after the fall but before the reset takes effect, can therefore be lost or leave its word undefined, and must be written again.
 

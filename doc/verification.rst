@@ -23,7 +23,7 @@ For each run the generator writes the track commands (words, resets, random word
 
 The expected results come from a transaction-level predictor in the generator. It follows the frame, the protocol rules in their stated order, the settings transfer at window cycle 8, the set guard and the register map. Where the interface note leaves an outcome to timing that the pins can't fix, the predictor keeps every possible outcome:
 
-* An event whose set can't be fixed (a reset during a settings transfer, or a ``CTRL.set`` write that meets a transfer) gets two expected jet lists, computed with each possible set. The bench accepts either list, but not a mix of the two within one event. The generator stops with an error if an event could have three results, or if a weight write, a ``STATUS`` or ``ERRORS`` read, or ``jet_enable`` would depend on such timing.
+* An event whose set can't be fixed (a ring reset during a settings transfer, or a ``CTRL.set`` write that meets a transfer) gets two expected jet lists, computed with each possible set. The bench accepts either list, but not a mix of the two within one event. The generator stops with an error if an event could have three results, or if a weight write, a ``STATUS`` or ``ERRORS`` read, or ``jet_enable`` would depend on such timing.
 * ``STATUS`` and ``ERRORS`` are read only in the quiet part of a window (window cycles 210 to 500), where they hold the values of that window's transfer. Fields that are still open there (``edge_peak`` once an edge has been accepted) are masked in the compare.
 
 Testbench
@@ -66,7 +66,7 @@ Runs
      - Three sets with their own shifts and thresholds, switched every two events, and two ``CTRL`` writes back to back across a window boundary.
      - DR-3
    * - ``+test=reset_core +seed=1``
-     - ``rst_n`` alone at 8 cycles from a random start state, in a quiet part of a window with the ring on set 3 followed at once by ``trk_first`` (the event must use set 3), and then swept over window cycles 7 to 103 in steps of 8 during traffic. Track words during the reset and at the first three edges after it must be ignored and not counted.
+     - ``rst_n`` alone at 8 cycles from a random start state, in a quiet part of a window with the ring on set 3 followed at once by ``trk_first`` (the event must use set 3), and then swept over window cycles 7 to 103 in steps of 8 during traffic. A second sweep puts the fall of ``rst_n`` in each of the 102 cycles from 6 before the start of a pull to 95 after it, which covers the request, the answer and the fall of the acknowledge seen by the core. Each reset is followed at once by a ``trk_first`` whose event gives other jets on set 0 than on set 3, and every event must use set 3. Track words during the reset and at the first three edges after it must be ignored and not counted.
      - DR-4, R2-3
    * - ``+test=reset_ring +seed=2``
      - ``ring_rst_n`` alone at 4 cycles from a random ring state, once while events run on set 3 followed at once by weight writes to sets 3 and 6 (dropped and counted, the sets unchanged), and then swept over window cycles 6 to 111 in steps of 7, each with ring words during and just after the reset and a read at the fourth edge.
@@ -87,7 +87,7 @@ Runs
      - Gaps between track words up to the end of the window, reserved bits set, extreme field values, 32 identical tracks, a set with shift 0 that saturates every layer, a set with shift 15 and biases on the rounding boundary, ``jet_enable`` off for two events, and idle windows.
      -
 
-DR-7 (memory writes during a scan shift) is covered by the scan shift simulation, not by this bench. Every run also reads ``STATUS`` at its end and expects ``edge_overflow`` and ``schedule_error`` to be 0. The twelve runs take about 2.5 seconds together on the RTL.
+DR-7 (memory writes during a scan shift) is covered by the scan shift simulation, not by this bench. Every run also reads ``STATUS`` at its end and expects ``edge_overflow`` and ``schedule_error`` to be 0. The twelve runs took 6.1 seconds together on the RTL in the sign-off bench check (``rtl_simulation_s``), of which ``reset_core`` takes about 2.4 seconds.
 
 Mutants
 -------
@@ -149,7 +149,7 @@ The bench relies on these readings, which the RTL must share:
 * After a reset rises, words sampled at the first three rising edges are dropped without output. Words sampled from the second rising edge after a reset falls are dropped as well, so the bench sends none there that it expects back.
 * ``jet_first`` and ``jet_last`` are low whenever ``jet_valid`` is low.
 * The free-running counter starts within a few cycles of the end of the core reset, three cycles after ``rst_n`` rises. The predictor keeps every ring access that depends on a settings transfer more than 25 cycles before and 220 cycles after the transfer's request.
-* After the core reset, the first transfer may miss its window if the ring still holds the acknowledge of a transfer that the reset cut. The next event then uses set 0 or the ring's set, and the bench accepts either.
+* After a core reset alone, the first request starts at the later of its due cycle and the end of the 40-cycle hold-off, which is 43 cycles after ``rst_n`` rises (the request is high from the next cycle). The acknowledge of a transfer that the reset cut is low by then, so the transfer completes in the first window, and an event that starts at once after the reset takes the ``CTRL`` value that the station holds at that request. The predictor counts that transfer as complete on the core side, and the bench accepts that one set. The ``STATUS`` that a cut transfer leaves on the ring side is still kept open.
 
 Weaknesses
 ----------
@@ -158,6 +158,6 @@ Weaknesses
 * ``scan_out`` is not checked, because it is tied low in the RTL but carries the chains in the final netlist.
 * ``edge_peak`` is checked only while it must be 0, and printed in ``all_edges``. Its value under load depends on the lane count.
 * ``WDATA_HI`` is not read back after a dropped write, and the register map is not read while ``ring_rst_n`` is low.
-* Events whose set depends on reset timing are checked against two results, which is weaker than one. About one event in each reset cell is of this kind.
+* Events whose set depends on the timing of a ring reset or a ``CTRL`` write against a transfer are checked against two results, which is weaker than one. Of this kind are 16 of the 43 events in ``reset_ring`` and one in ``set_switch``. ``reset_core`` and ``reset_both`` have none, and the generator stops if an event of ``reset_core`` could take two sets.
 * The verdict on mutant 30 of the default draw rests on the loader's slot order at 22 lanes, where every group gives lane 8 its own edge or invalid slot after any query slot that covers it. The probe ran at 22 lanes only.
 * The verdict on mutant 14 of the default draw assumes that the neighbour-list macro keeps its read data while it is not read, as the behavioural model in ``models/`` does. A macro that changes its output between reads would make that mutant visible, and the bench would then need a case for it.
