@@ -83,6 +83,14 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.in
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$|Chip area" $(BUILD)/reports/synth_stat.txt
 
+# UNIT SIZES
+# The synthesis above with every unit of the top level kept as a module of its own.
+# It prints each unit's cells and area and never touches the flow's results.
+UNIT_BUILD ?= build/units
+.PHONY: unit-cells
+unit-cells:
+	DONT_USE_CELLS="$(DONT_USE)" $(if $(MAC_LANES),MAC_LANES=$(MAC_LANES)) scripts/unit_cells.sh $(UNIT_BUILD)
+
 # FLOORPLAN, POWER GRID, SCAN SWAP, SLICES
 .PHONY: floorplan pdn scan_swap slice
 floorplan: $(BUILD)/2_floorplan.odb

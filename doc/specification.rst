@@ -1,7 +1,7 @@
 Track-jet builder specification
 ===============================
 
-The track-jet builder (``tjb``) is the per-sector clustering stage of the Level-1 trigger correlator. One flat ASAP7 hard macro takes the tracks of a phi sector, builds a six-nearest-neighbour graph, scores its edges with an INT8 network, merges the accepted edges into clusters and sends the eight highest-pT jets of every event. The correlator carries nine instances. The block runs at 1.122 GHz (0.891 ns, 28 times the 40.08 MHz bunch-crossing clock) and holds about 50,000 standard cells and five SRAM macros. What is seen at the ports and registers is in the interface note, which this document does not repeat.
+The track-jet builder (``tjb``) is the per-sector clustering stage of the Level-1 trigger correlator. One flat ASAP7 hard macro takes the tracks of a phi sector, builds a six-nearest-neighbour graph, scores its edges with an INT8 network, merges the accepted edges into clusters and sends the eight highest-pT jets of every event. The correlator carries nine instances. The block runs at 1.122 GHz (0.891 ns, 28 times the 40.08 MHz bunch-crossing clock) and holds five SRAM macros and about 76,000 standard cells after synthesis, which grow to about 88,000 in the final layout with the clock trees and the hold buffers. What is seen at the ports and registers is in the interface note, which this document does not repeat.
 
 Event frame
 -----------
@@ -198,6 +198,39 @@ Area of the L                     21,303 um2
 ================================  ===========================
 
 The flow takes the area as ``TJB_OUTLINE_AREA`` in the Makefile, so later netlists keep this outline. Later RTL changes need a reason from a report, a review or a failing test.
+
+Size
+~~~~
+
+At 22 lanes the synthesized netlist holds 75,796 cells, the five macros included, in 11,351 um2 (run 11). The final layout of run 13 holds 88,019 standard cells, because the clock trees, tie cells and about 8,300 hold buffers (most of them on scan paths) are added after synthesis. The sign-off's size check allows the synthesized netlist at most 1.5 times the 100,000 cells of the locked limits.
+
+The first estimate of 50,000 cells was too low. The graph builder, the jet builder with the sorter, and the neighbour sum came out at about twice their estimates, because each distance lane holds six sorted 23-bit entries, the jet builder a 32 x 61-bit register bank and the neighbour sum a 32:1 read multiplexer. A MAC lane costs about 700 cells, so no lane count from 22 to 28 comes near 50,000 (run 01).
+
+The table below gives each unit's share. It is printed by ``make unit-cells``, which runs the flow's synthesis (the same settings, libraries at SS and barred cells) with every module instantiated in ``tjb`` kept as a module of its own, here on the frozen RTL (commit 6fbe797) with Yosys 0.69. Cells and area include the modules below each unit, and each memory wrapper holds one macro.
+
+==================  =========  =======  ==========
+Module              Instances    Cells  Area (um2)
+==================  =========  =======  ==========
+tjb_mac_array               1   33,034     4,623.7
+tjb_graph                   1   21,345     2,676.5
+tjb_jet_build               1    7,562     1,137.5
+tjb_aggregate               1    5,209       819.6
+tjb_jet_sort                1    4,114       475.3
+tjb_union_find              1    3,398       448.2
+tjb_ring                    1    1,277       172.2
+tjb_ingest                  1      402        56.0
+tjb_nl_ram                  2      402       190.3
+tjb_config                  1      400        52.7
+tjb_emb_ram                 1      292       277.8
+tjb_trk_buf                 1      292       323.7
+tjb_wt_ram                  1      292       323.7
+tjb_frame                   1      198        24.6
+tjb_sync                    2        8         1.5
+top-level logic             1      304        27.9
+total                           78,529    11,631.4
+==================  =========  =======  ==========
+
+The units add up to 78,529 cells and 11,631 um2, which is 2,733 cells (3.6%) and 280 um2 more than the flat synthesis. A flat synthesis with the settings of ``make synth``, run beside it on the same RTL and tools, gave 75,796 cells and 11,351 um2 again. Flattening lets synthesis propagate constants, remove unused outputs and merge logic across unit boundaries, which a kept boundary prevents, so the table gives the shares and the flat netlist gives the size.
 
 Timing budgets
 --------------

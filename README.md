@@ -24,7 +24,7 @@ The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11
 | Jets bit-exact against the reference model | every word | every word of the 12 runs | runs/09 | 6fbe797 |
 | Line and branch coverage | 90% | 99.4%, 99.2% | runs/09 | 6fbe797 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 (four survivors, each explained in `doc/verification.rst`) | runs/09 | 6fbe797 |
-| Planned cells (specification: about 50,000) | 1.5 x the lock's 100,000 | 75,796 at 22 lanes | runs/11 | 6fbe797 |
+| Cells (specification: about 76,000 after synthesis) | at most 1.5 x the 100,000 cells in `signoff/tjb.limits.toml` (sign-off `size`) | 75,796 after synthesis at 22 lanes, macros included; 88,019 standard cells in the final layout (`slvt_share`) | runs/11, runs/13 | 6fbe797 |
 | Setup at SS | 0 | +10.0 ps at global routing (router's estimate); +12.4 ps on the extracted routing after the ECO stage (sign-off `slack`) | runs/12, runs/13 | 6fbe797 |
 | Hold at SS and FF | 0 | +25.9 and +7.5 ps at global routing (router's estimate); +23.3 ps at SS, +12.0 at TT and +3.6 at FF on the extracted routing after the ECO stage (sign-off `slack`) | runs/12, runs/13 | 6fbe797 |
 | Global routing overflow | 0 | 0 (24,346 on the first floorplan) | runs/10, runs/12 | 6fbe797 |
@@ -39,7 +39,7 @@ The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11
 | DRC | no class of error beyond a stock block's | 0 violations of 258 rules (sign-off `drc`; 89 M6.W.2 and 12 V7.M7.EN.1 markers in run 11) | runs/13 | 6fbe797 |
 | Antennas | clean | not applicable: the kit states no antenna rules | runs/12 | 6fbe797 |
 
-Nothing is open in `signoff/pending`. Setup (+12.4 ps at SS) and hold (+3.6 ps at FF) pass with little room. The ECO stage's detailed route, which redoes the whole block in about 1 hour 50 minutes, replaced a route of the changed nets alone that stopped three times with DRT-1231 on untouched pins (runs/13). The lane count is at its minimum of 22 and the design is 52% over the planned 50,000 cells (runs/01). `make views` writes the hand-off views (`doc/handoff.rst`), whose latest figures come from run 13's database. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record` (run 13).
+Nothing is open in `signoff/pending`. Setup (+12.4 ps at SS) and hold (+3.6 ps at FF) pass with little room. The ECO stage's detailed route, which redoes the whole block in about 1 hour 50 minutes, replaced a route of the changed nets alone that stopped three times with DRT-1231 on untouched pins (runs/13). The lane count is at its minimum of 22. The specification gives about 76,000 cells after synthesis. Its first estimate of 50,000 left out the size of the distance lanes, the jet builder's register bank and the neighbour sum's read multiplexer (runs/01). `make unit-cells` prints each unit's share. `make views` writes the hand-off views (`doc/handoff.rst`), whose latest figures come from run 13's database. Figures marked as the sign-off's rest on typical-only macro views and are estimates where a path touches a macro. `runs/signoff.csv` is written by `signoff run --record` (run 13).
 
 ## Tools
 
@@ -56,6 +56,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | Target | What it builds |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner, `build/flow/results/1_synth.v` |
+| `make unit-cells` | the same synthesis with each unit of the top level kept as a module, and a table of every unit's cells and area, under `build/units/` |
 | `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place`, `cts`, `grt`, `drt`, `eco`, `final` | one database per stage under `build/flow/`, the final one at `build/flow/final/tjb.odb` |
 | `make gds` | `build/flow/final/tjb.gds`, merged by the flow's KLayout step |
 | `make views` | abstract LEF, netlist, SDC, and a Liberty view and SPEF for each of SS, TT and FF, under `build/flow/views/` (`doc/handoff.rst`) |
