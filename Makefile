@@ -181,7 +181,7 @@ $(BUILD)/final/tjb.gds: $(STAMPS)/final.in | $(BUILD)/final/tjb.odb
 final-image: $(BUILD)/final/tjb.png
 $(STAMPS)/final_image.in: $(STAMPS)/final.in FORCE
 	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(STAMPS)/final.in)
-$(BUILD)/final/tjb.png: $(STAMPS)/final_image.in | $(BUILD)/final/tjb.odb
+$(BUILD)/final/tjb.png $(BUILD)/final/tjb_small.png &: $(STAMPS)/final_image.in | $(BUILD)/final/tjb.odb
 	TJB_IMAGE=final $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/13_final_image.log
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
@@ -199,7 +199,7 @@ image: $(BUILD)/8_place.png
 export QT_QPA_PLATFORM ?= offscreen
 $(STAMPS)/image.in: $(STAMPS)/place.in FORCE
 	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(STAMPS)/place.in)
-$(BUILD)/8_place.png: $(STAMPS)/image.in | $(BUILD)/8_place.odb
+$(BUILD)/8_place.png $(BUILD)/8_place_small.png &: $(STAMPS)/image.in | $(BUILD)/8_place.odb
 	$(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/8_place_image.log
 
 # CHECKS

@@ -23,4 +23,12 @@ gui::show {
     gui::clear_selections
     gui::fit
     save_image -width 1600 $image_png
+
+    # SMALL PICTURE
+    # Only the macros, the outline and the lane highlights are drawn. The other cells
+    # come out as noise at this width and would make the file about five times larger.
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible false
+    save_image -width 800 [file rootname $image_png]_small.png
 } false

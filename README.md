@@ -2,7 +2,7 @@
 
 The track-jet builder is the per-sector clustering stage of a Level-1 trigger correlator. It takes up to 32 tracks of one phi sector every 504 cycles, builds a six-nearest-neighbour graph, scores the edges with an INT8 network on shared MAC lanes, merges the accepted edges by union-find and sends the eight highest-pT jets of every event at a fixed latency. It is one flat ASAP7 hard macro at 1.122 GHz with five SRAM macros, in an L-shaped outline whose north-east corner is left to the link-receive block's SerDes macro.
 
-![Final layout: cells and fill, MAC lanes in blue and distance lanes in red](runs/tjb_final.png)
+![Final layout of run 13: the five macros in the L outline, MAC lane cells in blue and distance lane cells in red; the other cells, wires and fill are not drawn](runs/tjb_final_small.png)
 
 The specification is in `doc/specification.rst` (plan, reservation table, floorplan and clocking), `doc/interface.rst` (everything seen at the ports and registers), `doc/design_review.rst` (review findings and the runs that cover them), `doc/verification.rst` (test plan) and `doc/checks.rst` (the project's own checks).
 
@@ -63,7 +63,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, then `make own-checks` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
-| `make image`, `final-image` | the placed and the final layout pictures |
+| `make image`, `final-image` | the placed and the final layout pictures, each also 800 pixels wide with only the macros and the lane cells drawn |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 Each stage reruns when the content of its inputs changes (content hashes in `build/flow/stamps`), not when only their dates do, and `make` rebuilds every result from the committed files. `build/` may be a link to a cache folder.
