@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11, 12 and 13 that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11, 12 and 13 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router 0, sign-off routing 0, DRC deck 0 (258 rules)
      - 13,889
      - 13_clock_pin_eco.rst
+   * - 28-lane replay
+     - 28
+     - placement with repair in a build folder of its own, frozen outline (not the released design)
+     - 0.0 (-10.5 at global placement)
+     - 0 (-14)
+     - 25.5 / -13.6
+     - not routed
+     - not routed
+     - 14,083 (83,603 cells after synthesis)
+     - lanes28_replay.rst
