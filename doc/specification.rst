@@ -204,7 +204,7 @@ Size
 
 At 22 lanes the synthesized netlist holds 75,796 cells, the five macros included, in 11,351 um2 (run 11). The final layout of run 13 holds 88,019 standard cells, because the clock trees, tie cells and about 8,300 hold buffers (most of them on scan paths) are added after synthesis. The sign-off's size check allows the synthesized netlist at most 1.5 times the 100,000 cells of the locked limits.
 
-The first estimate of 50,000 cells was too low. The graph builder, the jet builder with the sorter, and the neighbour sum came out at about twice their estimates, because each distance lane holds six sorted 23-bit entries, the jet builder a 32 x 61-bit register bank and the neighbour sum a 32:1 read multiplexer. A MAC lane costs about 700 cells, so no lane count from 22 to 28 comes near 50,000 (run 01).
+The first estimate of 50,000 cells was too low. The graph builder, the jet builder with the sorter, and the neighbour sum came out at about twice their estimates, because each distance lane holds six sorted 23-bit entries, the jet builder a 32 x 61-bit register bank and the neighbour sum a 32:1 read multiplexer. A MAC lane costs about 1,330 cells with its share of loading and broadcast (the MAC array grows from 33,034 cells at 22 lanes to 41,032 at 28 in ``make unit-cells``, 28-lane replay), against about 700 in run 01's estimate, so no lane count from 22 to 28 comes near 50,000.
 
 The table below gives each unit's share. It is printed by ``make unit-cells``, which runs the flow's synthesis (the same settings, libraries at SS and barred cells) with every module instantiated in ``tjb`` kept as a module of its own, here on the frozen RTL (commit 6fbe797) with Yosys 0.69. Cells and area include the modules below each unit, and each memory wrapper holds one macro.
 
