@@ -217,11 +217,13 @@ check-floorplan: $(BUILD)/8_place.odb
 # HAND-OFF VIEWS
 # ==============================================================================
 # Abstract, netlist and constraints, with a timing view and SPEF for each corner, from
-# the final database. Every corner has an OpenROAD session of its own, and the last
-# session reads all views back.
+# the final database, and shift-mode timing views at SS and FF. Every view has an
+# OpenROAD session of its own, and the last session reads all views back. A shift
+# session reads the SPEF of its corner's functional session.
 
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+SHIFT_VIEW_CORNERS := ss ff
 VIEW_OPENROAD := openroad -no_init -threads 2 -exit
 
 $(STAMPS)/views.in: $(STAMPS)/final.in FORCE
@@ -232,7 +234,10 @@ views: $(VIEWS)/tjb.lef
 $(VIEWS)/tjb.lef: $(STAMPS)/views.in | $(BUILD)/final/tjb.odb
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-		TJB_CORNER=$$corner $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_$$corner.log || exit 1; \
+		TJB_CORNER=$$corner TJB_MODE=func $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_$$corner.log || exit 1; \
+	done
+	for corner in $(SHIFT_VIEW_CORNERS); do \
+		TJB_CORNER=$$corner TJB_MODE=shift $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_shift_$$corner.log || exit 1; \
 	done
 	$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log
 

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] checks.tcl]
 set build $::env(TJB_BUILD)
 set views $build/views
 set corners {ss tt ff}
+set shift_corners {ss ff}
 
 # LIBRARIES AND DATABASE
 # The slow corner's, to read the hand-off SDC and SPEF back on the final database
@@ -94,10 +95,16 @@ write_verilog -remove_cells $physical_only $views/tjb.v
 # Every view is read back and held to the database. A fault is listed, and the
 # stage fails after all checks have run.
 set faults {}
+set summary {}
+proc note {line} {
+    global summary
+    lappend summary $line
+    puts $line
+}
 proc fault {message} {
     global faults
     lappend faults $message
-    puts "fault: $message"
+    note "fault: $message"
 }
 
 set ports {}
@@ -115,7 +122,7 @@ proc read_timing_view {file} {
     set source [open $file]
     foreach line [split [read $source] "\n"] {
         incr number
-        if {[regexp {^\s*$} $line]} {
+        if {[regexp {^\s*$} $line] || [regexp {^\s*/\*.*\*/\s*$} $line]} {
             continue
         } elseif {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$} $line -> group name]} {
             lappend stack [list $group $name]
@@ -198,9 +205,9 @@ proc arc_value {view pin type load} {
     return [tcl::mathfunc::max {*}$found]
 }
 
-# Expected clock and arcs at each port, first match. Every data port is registered at
-# its pin. The resets have no hold check (asynchronous assertion), scan_en is held at 0
-# in the functional mode, and jet_data[63:52] are reserved and tied to zero.
+# Expected clock and arcs at each port in both modes, first match. Every data port is
+# registered at its pin. The resets have no hold check (asynchronous assertion), scan_en
+# is held by case analysis in each mode, and jet_data[63:52] are reserved and tied to zero.
 set port_rules {
     clk                 {}       {min_clock_tree_path max_clock_tree_path}
     ring_clk            {}       {min_clock_tree_path max_clock_tree_path}
@@ -232,25 +239,35 @@ set port_figures {
     ring_in_valid_setup   ring_in_valid  setup_rising
     ring_in_valid_hold    ring_in_valid  hold_rising
 }
-set figures {}
+set timing_views {}
 foreach corner $corners {
-    set view [read_timing_view $views/tjb_$corner.lib]
-    if {[dict get $view library] ne "tjb_$corner" || [dict get $view cell] ne "tjb"} {
-        fault "tjb_$corner.lib holds cell '[dict get $view cell]' of library '[dict get $view library]'"
+    lappend timing_views tjb_$corner
+}
+foreach corner $shift_corners {
+    lappend timing_views tjb_shift_$corner
+}
+set figures {}
+foreach library $timing_views {
+    if {[catch {read_timing_view $views/$library.lib} view]} {
+        fault $view
+        continue
+    }
+    if {[dict get $view library] ne $library || [dict get $view cell] ne "tjb"} {
+        fault "$library.lib holds cell '[dict get $view cell]' of library '[dict get $view library]'"
     }
     set pins [dict get $view pins]
     if {[dict size $pins] != [dict size $ports]} {
-        fault "tjb_$corner.lib has [dict size $pins] pins and the block [dict size $ports] ports"
+        fault "$library.lib has [dict size $pins] pins and the block [dict size $ports] ports"
     }
     dict for {name bterm} $ports {
         if {![dict exists $pins $name]} {
-            fault "port $name is missing from tjb_$corner.lib"
+            fault "port $name is missing from $library.lib"
             continue
         }
         set direction [dict get $pins $name direction]
         set expected [dict get {INPUT input OUTPUT output INOUT input} [$bterm getIoType]]
         if {$direction ne $expected} {
-            fault "pin $name is '$direction' in tjb_$corner.lib, not $expected"
+            fault "pin $name is '$direction' in $library.lib, not $expected"
         }
         set matched 0
         foreach {pattern clock types} $port_rules {
@@ -267,24 +284,24 @@ foreach corner $corners {
         set found_types [lsort [lmap arc $arcs {dict get $arc type}]]
         set found_clocks [lsort -unique [lmap arc $arcs {dict get $arc related}]]
         if {$found_types ne [lsort $types] || ($clock ne "" && $found_clocks ne $clock)} {
-            fault "pin $name has arcs {$found_types} on {$found_clocks} in tjb_$corner.lib, not {$types} on {$clock}"
+            fault "pin $name has arcs {$found_types} on {$found_clocks} in $library.lib, not {$types} on {$clock}"
         }
         if {$name in {clk ring_clk} && ![dict get $pins $name clock]} {
-            fault "pin $name is no clock in tjb_$corner.lib"
+            fault "pin $name is no clock in $library.lib"
         }
     }
-    dict set figures $corner voltage [dict get $view nom_voltage]
-    dict set figures $corner temperature [dict get $view nom_temperature]
+    dict set figures $library voltage [dict get $view nom_voltage]
+    dict set figures $library temperature [dict get $view nom_temperature]
     foreach {key name type} $port_figures {
-        if {[catch {dict set figures $corner $key [arc_value $view $name $type $port_load]} message]} {
-            fault "tjb_$corner.lib: $message"
+        if {[catch {dict set figures $library $key [arc_value $view $name $type $port_load]} message]} {
+            fault "$library.lib: $message"
         }
     }
     dict for {name pin} $pins {
         foreach type {rising_edge setup_rising hold_rising} {
             if {$type in [lmap arc [dict get $pin arcs] {dict get $arc type}] &&
-                [catch {dict set figures $corner $type/$name [arc_value $view $name $type $port_load]} message]} {
-                fault "tjb_$corner.lib: $name: $message"
+                [catch {dict set figures $library $type/$name [arc_value $view $name $type $port_load]} message]} {
+                fault "$library.lib: $name: $message"
             }
         }
     }
@@ -295,13 +312,47 @@ foreach corner $corners {
 # track input register, whose clock path is longer than its data path. The checks at
 # other inputs are a data delay less a clock delay of about the same length, so they
 # have no corner order and must only differ between corners.
-puts [format "%-22s %10s %10s %10s" "view figure (ps, V, C)" ss tt ff]
+proc corner_problem {key values} {
+    set delay_sum [expr {[string match *insertion $key] || [string match *_output $key] ||
+                         [string match rising_edge/* $key] || $key in {trk_valid_setup trk_valid_hold}}]
+    foreach slower [lrange $values 0 end-1] faster [lrange $values 1 end] {
+        if {$key eq "voltage"} {
+            set ordered [expr {$slower < $faster}]
+        } elseif {$key eq "temperature"} {
+            set ordered [expr {$slower > $faster}]
+        } elseif {$delay_sum} {
+            set ordered [expr {$slower * $faster > 0 && abs($slower) > abs($faster)}]
+        } else {
+            set ordered 1
+        }
+        if {!$ordered} {
+            return "out of order"
+        }
+    }
+    if {$key ni {voltage temperature} && !$delay_sum} {
+        for {set first 0} {$first < [llength $values]} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < [llength $values]} {incr second} {
+                if {abs([lindex $values $first] - [lindex $values $second]) <= 0.01} {
+                    return "the same at two corners"
+                }
+            }
+        }
+    }
+    return ""
+}
+
+note [format "%-22s %10s %10s %10s" "view figure (ps, V, C)" ss tt ff]
 set keys {voltage temperature}
 foreach {key name type} $port_figures {
     lappend keys $key
 }
 foreach corner $corners {
-    foreach key [dict keys [dict get $figures $corner]] {
+    if {![dict exists $figures tjb_$corner]} {
+        fault "the corner order is not checked without tjb_$corner.lib"
+        set keys {}
+        break
+    }
+    foreach key [dict keys [dict get $figures tjb_$corner]] {
         if {$key ni $keys} {
             lappend keys $key
         }
@@ -309,39 +360,112 @@ foreach corner $corners {
 }
 set complete {}
 foreach key $keys {
-    if {![dict exists $figures ss $key] || ![dict exists $figures tt $key] || ![dict exists $figures ff $key]} {
+    if {![dict exists $figures tjb_ss $key] || ![dict exists $figures tjb_tt $key] || ![dict exists $figures tjb_ff $key]} {
         fault "$key is not in every timing view"
         continue
     }
     lappend complete $key
-    lassign [lmap corner $corners {dict get $figures $corner $key}] slow typical fast
+    lassign [lmap corner $corners {dict get $figures tjb_$corner $key}] slow typical fast
     if {![string match */* $key]} {
-        puts [format "%-22s %10.2f %10.2f %10.2f" $key $slow $typical $fast]
+        note [format "%-22s %10.2f %10.2f %10.2f" $key $slow $typical $fast]
     }
-    set problem "out of order"
-    if {$key eq "voltage"} {
-        set ordered [expr {$slow < $typical && $typical < $fast}]
-    } elseif {$key eq "temperature"} {
-        set ordered [expr {$slow > $typical && $typical > $fast}]
-    } elseif {[string match *insertion $key] || [string match *_output $key] || [string match rising_edge/* $key] ||
-              $key in {trk_valid_setup trk_valid_hold}} {
-        set ordered [expr {$slow * $typical > 0 && $typical * $fast > 0 && abs($slow) > abs($typical) && abs($typical) > abs($fast)}]
-    } else {
-        set ordered [expr {abs($slow - $typical) > 0.01 && abs($typical - $fast) > 0.01 && abs($slow - $fast) > 0.01}]
-        set problem "the same at two corners"
-    }
-    if {!$ordered} {
+    set problem [corner_problem $key [list $slow $typical $fast]]
+    if {$problem ne ""} {
         fault [format "%s is %.2f at SS, %.2f at TT and %.2f at FF, %s" $key $slow $typical $fast $problem]
     }
 }
 foreach type {rising_edge setup_rising hold_rising} {
     set keys [lsearch -all -inline $complete $type/*]
+    if {![llength $keys]} {
+        continue
+    }
     set spread {}
     foreach corner $corners {
-        set values [lmap key $keys {dict get $figures $corner $key}]
+        set values [lmap key $keys {dict get $figures tjb_$corner $key}]
         lappend spread [format "%s %.1f to %.1f" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
-    puts "$type over [llength $keys] pins: [join $spread {, }] ps"
+    note "$type over [llength $keys] pins: [join $spread {, }] ps"
+}
+
+# Shift views
+# Both clocks must have run at 5 ns in the shift sessions. The figures of the two
+# shift views follow the corner rules above, and the scan ports are listed for the
+# integration notes.
+foreach corner $shift_corners {
+    set file $build/reports/views_shift_$corner.txt
+    if {![file exists $file]} {
+        fault "the $corner shift session left no report"
+        continue
+    }
+    set source [open $file]
+    set session [read $source]
+    close $source
+    foreach clock {clk ring_clk} {
+        if {![dict exists $session ${clock}_period] || abs([dict get $session ${clock}_period] - 5000.0) > 0.01} {
+            fault "$clock was not timed at 5 ns in the $corner shift session"
+        }
+    }
+    if {[dict exists $session setup_wns] && [dict exists $session hold_wns]} {
+        note [format "shift mode without port drivers, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" \
+            $corner [dict get $session setup_wns] [dict get $session hold_wns]]
+    }
+}
+set keys {}
+foreach corner $shift_corners {
+    if {![dict exists $figures tjb_shift_$corner]} {
+        fault "the corner order is not checked without tjb_shift_$corner.lib"
+        set keys {}
+        break
+    }
+    foreach key [dict keys [dict get $figures tjb_shift_$corner]] {
+        if {$key ni $keys} {
+            lappend keys $key
+        }
+    }
+}
+note [format "%-22s %10s %10s" "shift view figure" ss ff]
+foreach key $keys {
+    if {![dict exists $figures tjb_shift_ss $key] || ![dict exists $figures tjb_shift_ff $key]} {
+        fault "$key is not in both shift views"
+        continue
+    }
+    set values [lmap corner $shift_corners {dict get $figures tjb_shift_$corner $key}]
+    if {![string match */* $key]} {
+        note [format "%-22s %10.2f %10.2f" $key {*}$values]
+    }
+    set problem [corner_problem $key $values]
+    if {$problem ne ""} {
+        fault [format "%s is %.2f at SS and %.2f at FF in shift mode, %s" $key {*}$values $problem]
+    }
+}
+proc shift_figure {corner key} {
+    global figures
+    if {[dict exists $figures tjb_shift_$corner $key]} {
+        return [format %.1f [dict get $figures tjb_shift_$corner $key]]
+    }
+    return "-"
+}
+proc port_clock {name} {
+    global port_rules
+    foreach {pattern clock types} $port_rules {
+        if {[string match $pattern $name]} {
+            return $clock
+        }
+    }
+    return "-"
+}
+note [format "%-12s %-9s %9s %9s %9s %9s" "scan input" clock "SS setup" "SS hold" "FF setup" "FF hold"]
+for {set index 0} {$index < 8} {incr index} {
+    set name "scan_in\[$index\]"
+    note [format "%-12s %-9s %9s %9s %9s %9s" $name [port_clock $name] \
+        [shift_figure ss setup_rising/$name] [shift_figure ss hold_rising/$name] \
+        [shift_figure ff setup_rising/$name] [shift_figure ff hold_rising/$name]]
+}
+note [format "%-12s %-9s %9s %9s" "scan output" clock "SS c-to-q" "FF c-to-q"]
+for {set index 0} {$index < 8} {incr index} {
+    set name "scan_out\[$index\]"
+    note [format "%-12s %-9s %9s %9s" $name [port_clock $name] \
+        [shift_figure ss rising_edge/$name] [shift_figure ff rising_edge/$name]]
 }
 
 # Parasitics
@@ -419,7 +543,7 @@ if {[catch {read_constraints $views/tjb.sdc} message]} {
     set again [dict create \
         setup_wns [sta::worst_slack -scene ss -max] setup_tns [sta::total_negative_slack -scene ss -max] \
         hold_wns [sta::worst_slack -scene ss -min] hold_tns [sta::total_negative_slack -scene ss -min]]
-    puts [format "hand-off SDC and SPEF, ss corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+    note [format "hand-off SDC and SPEF, ss corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
         {*}[dict values $again]]
     dict for {key value} $again {
         if {abs($value - [dict get $session $key]) > 0.05} {
@@ -473,19 +597,51 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     }
 }
 
-# Liberty reader
+# Liberty readers
 # Each view must also read in OpenSTA without a warning
-foreach corner $corners {
+foreach library $timing_views {
     sta::redirect_string_begin
-    set failed [catch {read_liberty $views/tjb_$corner.lib} message]
+    set failed [catch {read_liberty $views/$library.lib} message]
     set report [sta::redirect_string_end]
     puts -nonewline $report
     if {$failed || [regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $report message]} {
-        fault "tjb_$corner.lib: $message"
+        fault "$library.lib: $message"
     }
 }
 
+# Yosys must parse each view quietly and find the block with every port, buses
+# counted once
+set port_names {input {} output {}}
+dict for {name bterm} $ports {
+    set direction [dict get {INPUT input OUTPUT output INOUT input} [$bterm getIoType]]
+    set name [regsub {\[\d+\]$} $name {}]
+    if {$name ni [dict get $port_names $direction]} {
+        dict lappend port_names $direction $name
+    }
+}
+set inputs [llength [dict get $port_names input]]
+set outputs [llength [dict get $port_names output]]
+foreach library $timing_views {
+    set script "read_liberty -lib $views/$library.lib; select -assert-mod-count 1 =tjb;\
+        select -assert-count $inputs =tjb/i:*; select -assert-count $outputs =tjb/o:*"
+    if {[catch {exec yosys -q -p $script 2>@1} message] || [string trim $message] ne ""} {
+        if {![regexp {ERROR:[^\n]*(\n[^\n]+)?} $message message]} {
+            set message [lindex [split [string trim $message] "\n"] 0]
+        }
+        fault "Yosys does not read $library.lib: [string map {"\n" " "} $message]"
+    } else {
+        note "Yosys reads $library.lib: cell tjb with $inputs inputs and $outputs outputs"
+    }
+}
+
+if {![llength $faults]} {
+    note "hand-off views checked: [dict size $ports] ports, $instances instances, $routed nets, corners $corners"
+    note "shift views checked: corners $shift_corners, both clocks at 5 ns"
+}
+file mkdir $build/reports
+set output [open $build/reports/views.txt w]
+puts $output [join $summary "\n"]
+close $output
 if {[llength $faults]} {
     error "[llength $faults] faults in the hand-off views"
 }
-puts "hand-off views checked: [dict size $ports] ports, $instances instances, $routed nets, corners $corners"
