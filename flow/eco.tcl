@@ -166,8 +166,9 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
     # The extracted parasitics stay on every net the repair leaves alone. A net that it
     # changes falls back on wire load models (EST-0027), which ASAP7 does not define,
     # so its wire is left out of the estimate. The 10 ps setup margin is meant to cover
-    # that and has not yet been checked against an extraction. Global routes can't
-    # serve as the source here (RSZ-0074 on the routed database).
+    # that. The stage reports slack on the estimate and again after extraction, so each
+    # run shows what the margin left. Global routes can't serve as the source here
+    # (RSZ-0074 on the routed database).
     # repair_design runs only for slew misses: in run 12b it split a scan-enable net for
     # fanout alone, and the router then found no access point on one of its pins
     if {$slew_misses > 0} {
@@ -236,16 +237,15 @@ if {$repair_round && ($slow_setup < 0 || $fast_hold < 0 || $slow_hold < 0 || $sl
 
 
     # DETAILED ROUTING
-    # Run 13 routed the changed nets alone, with every other wire kept. Three times the
-    # detailed route stopped with DRT-1231, each time on an untouched flop's pin (SE of
-    # u_graph.g_lane[2].u_lane.s2_index[1], D of
-    # u_jet_build.g_cluster[28].cluster_entry[27], SE of
-    # u_mac_array.g_lane[18].u_lane.s0_next_query[1]), in the first and the third
-    # iteration, after the net named by the stop before had lost its wires. The router
-    # raises it when an existing wire of a net meets a pin inside a routing tile and
-    # none of that pin's access points, which it computes afresh, lies in the tile.
-    # Every signal wire is therefore destroyed, the global routes stay as guides, and
-    # the whole block is routed again, as the detailed-routing stage routes it.
+    # Every signal wire is destroyed, the global routes stay as guides, and the whole
+    # block is routed again. The router can't take its own routed block back: on run
+    # 12's unedited database it stopped in its first iteration with DRT-1231 on an
+    # untouched flop's pin, as it did three times in run 13 after the edits. There a
+    # wire meets the pin's own M2 shape in one gcell while every access point of the pin
+    # lies in the next, so the routing tile on the wire's side takes the pin and finds
+    # no access point in it. 2,961 nets of run 12 had such a joint. With their wires
+    # destroyed as well, the first iteration passed, but left 11,845 markers after 26
+    # minutes, and the second walked the whole block again.
     set unwired 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
