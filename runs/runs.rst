@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11, 12 and 13 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 14 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - not routed
      - 14,083 (83,603 cells after synthesis)
      - lanes28_replay.rst
+   * - 14
+     - 22
+     - detailed route of run 12's routed database without edits (DRT-1231 in the first iteration), then with 2,961 nets unwired (stopped in the second iteration)
+     -
+     -
+     -
+     - 0 (run 12's global routes)
+     - 11,845 router markers after the first iteration of the trial
+     -
+     - 14_eco_route_diagnosis.rst
