@@ -6,29 +6,29 @@ The track-jet builder takes the tracks of one phi sector on a stream, builds a s
 Ports
 -----
 
-=================  ===  =====  ===========  ==========================================
-Port               Dir  Width  Clock        Function
-=================  ===  =====  ===========  ==========================================
-``clk``            in   1                   core clock, 1.122 GHz (0.891 ns)
-``rst_n``          in   1      async        core reset, active low
-``trk_valid``      in   1      ``clk``      track word present
-``trk_first``      in   1      ``clk``      first word of an event
-``trk_last``       in   1      ``clk``      last word of an event
-``trk_data``       in   64     ``clk``      track word
-``jet_valid``      out  1      ``clk``      jet word present
-``jet_first``      out  1      ``clk``      first of the eight jet words
-``jet_last``       out  1      ``clk``      last of the eight jet words
-``jet_data``       out  64     ``clk``      jet word
-``ring_clk``       in   1                   register ring clock, 100 MHz, asynchronous
-``ring_rst_n``     in   1      async        ring reset, active low
-``ring_in_valid``  in   1      ``ring_clk`` ring word present
-``ring_in_data``   in   48     ``ring_clk`` ring word
-``ring_out_valid`` out  1      ``ring_clk`` ring word present
-``ring_out_data``  out  48     ``ring_clk`` ring word
-``scan_en``        in   1                   scan shift enable, 0 in functional mode
-``scan_in``        in   8                   scan chain inputs
-``scan_out``       out  8                   scan chain outputs
-=================  ===  =====  ===========  ==========================================
+==================  ===  =====  ============  ==========================================
+Port                Dir  Width  Clock         Function
+==================  ===  =====  ============  ==========================================
+``clk``             in   1                    core clock, 1.122 GHz (0.891 ns)
+``rst_n``           in   1      async         core reset, active low
+``trk_valid``       in   1      ``clk``       track word present
+``trk_first``       in   1      ``clk``       first word of an event
+``trk_last``        in   1      ``clk``       last word of an event
+``trk_data``        in   64     ``clk``       track word
+``jet_valid``       out  1      ``clk``       jet word present
+``jet_first``       out  1      ``clk``       first of the eight jet words
+``jet_last``        out  1      ``clk``       last of the eight jet words
+``jet_data``        out  64     ``clk``       jet word
+``ring_clk``        in   1                    register ring clock, 100 MHz, asynchronous
+``ring_rst_n``      in   1      async         ring reset, active low
+``ring_in_valid``   in   1      ``ring_clk``  ring word present
+``ring_in_data``    in   48     ``ring_clk``  ring word
+``ring_out_valid``  out  1      ``ring_clk``  ring word present
+``ring_out_data``   out  48     ``ring_clk``  ring word
+``scan_en``         in   1                    scan shift enable, 0 in functional mode
+``scan_in``         in   8                    scan chain inputs
+``scan_out``        out  8                    scan chain outputs
+==================  ===  =====  ============  ==========================================
 
 Every input is sampled by a register at its pin on the rising edge of its clock, and every output comes from a register. Neither stream has back-pressure, because the trigger runs at a fixed latency.
 
@@ -39,16 +39,16 @@ Track stream
 
 A track word is qualified by ``trk_valid``. Words without ``trk_valid`` are ignored, whatever ``trk_first`` and ``trk_last`` say.
 
-=========  ======  ========  ====================================
-Bits       Field   Type      Meaning
-=========  ======  ========  ====================================
-13:0       pt      unsigned  transverse momentum
-24:14      eta     signed    pseudorapidity
-35:25      phi     signed    azimuth within the sector, wraps
-45:36      z0      signed    longitudinal impact parameter
-49:46      quality unsigned  track quality
-63:50              reserved  ignored
-=========  ======  ========  ====================================
+=========  =======  ========  ====================================
+Bits       Field    Type      Meaning
+=========  =======  ========  ====================================
+13:0       pt       unsigned  transverse momentum
+24:14      eta      signed    pseudorapidity
+35:25      phi      signed    azimuth within the sector, wraps
+45:36      z0       signed    longitudinal impact parameter
+49:46      quality  unsigned  track quality
+63:50               reserved  ignored
+=========  =======  ========  ====================================
 
 Events are framed by a free-running window counter of 504 cycles (18 bunch crossings). The counter runs from the end of the core reset, and the first word with ``trk_valid`` and ``trk_first`` after the reset phases it: that word's window cycle becomes 0. From then on every window is an event. An event's words must start with ``trk_first`` exactly on window cycle 0, and may come with gaps up to window cycle 503. The word with ``trk_last`` closes the event. An event holds up to 32 words, numbered from 0 in arrival order, and the number of the word is the track index used below.
 
@@ -59,20 +59,20 @@ Protocol errors
 
 Every error drops the word concerned and adds one to an 8-bit counter that wraps at 256. The counters are read on the ring (register ``ERRORS0`` and ``ERRORS1``) and are cleared only by the core reset. The rules are applied in this order to each word with ``trk_valid``:
 
-==================  ==============================================================  ===============================
-Counter             Case                                                            Outcome
-==================  ==============================================================  ===============================
-``first_off_frame`` ``trk_first`` on any window cycle but 0, once the counter is    word dropped, the open event
-                    phased                                                          (if any) goes on
-``missing_first``   a word without ``trk_first`` on window cycle 0                  word dropped, the window is an
-                                                                                    event with no tracks
-``extra_word``      a word of an open event that already holds 32 words             word dropped; a ``trk_last`` on
-                                                                                    it still closes the event
-``valid_outside``   a word without ``trk_first`` while no event is open, including  word dropped
-                    before the counter is phased
-``missing_last``    an event still open at the end of window cycle 503              counted once, the event closes
-                                                                                    with the words it holds
-==================  ==============================================================  ===============================
+===================  ==============================================================  ===============================
+Counter              Case                                                            Outcome
+===================  ==============================================================  ===============================
+``first_off_frame``  ``trk_first`` on any window cycle but 0, once the counter is    word dropped, the open event
+                     phased                                                          (if any) goes on
+``missing_first``    a word without ``trk_first`` on window cycle 0                  word dropped, the window is an
+                                                                                     event with no tracks
+``extra_word``       a word of an open event that already holds 32 words             word dropped; a ``trk_last`` on
+                                                                                     it still closes the event
+``valid_outside``    a word without ``trk_first`` while no event is open, including  word dropped
+                     before the counter is phased
+``missing_last``     an event still open at the end of window cycle 503              counted once, the event closes
+                                                                                     with the words it holds
+===================  ==============================================================  ===============================
 
 A word with both ``trk_first`` and ``trk_last`` on window cycle 0 is an event of one track.
 
@@ -229,21 +229,21 @@ Once in every window a four-phase transfer falls due at window cycle 8 of the fr
 Resets
 ------
 
-=================  ========================  ==============================================================
-Reset              Minimum length            Effect
-=================  ========================  ==============================================================
-``rst_n`` low      8 ``clk`` cycles          clears the core: the window counter becomes unphased, events
-                                             in flight are dropped (their jets are never sent), the error
-                                             counters, flags and pulled settings return to reset values,
-                                             and the core half of the settings transfer returns to idle.
-                                             The ring side and the weight RAM are untouched.
-``ring_rst_n`` low 4 ``ring_clk`` cycles     clears the ring station: ``CTRL``, ``WADDR``, ``WDATA_LO``,
-                                             ``WDATA_HI`` and ``dropped_writes`` return to reset values,
-                                             every set is guarded until the next status transfer, words
-                                             on the ring are dropped and ``ring_out_valid`` is low, and
-                                             the ring half of the transfer returns to idle. The core goes
-                                             on with the settings it last pulled.
-=================  ========================  ==============================================================
+==================  ========================  ==============================================================
+Reset               Minimum length            Effect
+==================  ========================  ==============================================================
+``rst_n`` low       8 ``clk`` cycles          clears the core: the window counter becomes unphased, events
+                                              in flight are dropped (their jets are never sent), the error
+                                              counters, flags and pulled settings return to reset values,
+                                              and the core half of the settings transfer returns to idle.
+                                              The ring side and the weight RAM are untouched.
+``ring_rst_n`` low  4 ``ring_clk`` cycles     clears the ring station: ``CTRL``, ``WADDR``, ``WDATA_LO``,
+                                              ``WDATA_HI`` and ``dropped_writes`` return to reset values,
+                                              every set is guarded until the next status transfer, words
+                                              on the ring are dropped and ``ring_out_valid`` is low, and
+                                              the ring half of the transfer returns to idle. The core goes
+                                              on with the settings it last pulled.
+==================  ========================  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. A reset is synchronized in its own clock domain, so it takes effect and ends three cycles of that clock after its pin changes. The first track word accepted after ``rst_n`` rises is the one sampled at the fourth rising edge of ``clk`` after the rise, and the first ring word accepted after ``ring_rst_n`` rises is the one sampled at the fourth rising edge of ``ring_clk``. Words before them are ignored and not counted. Either reset may come at any time, alone or with the other, and the two halves of the settings transfer come back in step, so the first transfer after any reset carries the current values.
 

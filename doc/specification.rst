@@ -65,26 +65,26 @@ The first jet word is loaded into the output register at W3 cycle 254 and is on 
 Units
 -----
 
-================  ================================================================  ====================
-Module            Function                                                          Clock
-================  ================================================================  ====================
-``tjb_ingest``    pin registers, stream decode, protocol checks, track-buffer       ``clk``
-                  writes, error counters
-``tjb_frame``     window counter, phasing, per-window event valid, slot and track   ``clk``
-                  count
-``tjb_graph``     candidate stream, eight ``tjb_dist_lane``, neighbour-list writes  ``clk``
-``tjb_mac_array`` ``MAC_LANES`` ``tjb_mac_lane``, weight sequencer and broadcast,   ``clk``
-                  node operand capture, edge operand loader, score chain,
-                  threshold
-``tjb_aggregate`` 32 x 48-bit node-embedding register file, neighbour sum,          ``clk``
-                  embedding RAM writes
-``tjb_union_find`` edge queue, 32 x 5-bit label table, snapshot                     ``clk``
-``tjb_jet_build`` per-label pT sum, track count and leading track                   ``clk``
-``tjb_jet_sort``  eight-entry insertion sort, jet output registers                  ``clk``
-``tjb_config``    core half of the settings transfer, per-window set numbers,       ``clk``
-                  status bundle
-``tjb_ring``      ring station, registers, guard, weight writes                     ``ring_clk``
-================  ================================================================  ====================
+==================  ================================================================  ====================
+Module              Function                                                          Clock
+==================  ================================================================  ====================
+``tjb_ingest``      pin registers, stream decode, protocol checks, track-buffer       ``clk``
+                    writes, error counters
+``tjb_frame``       window counter, phasing, per-window event valid, slot and track   ``clk``
+                    count
+``tjb_graph``       candidate stream, eight ``tjb_dist_lane``, neighbour-list writes  ``clk``
+``tjb_mac_array``   ``MAC_LANES`` ``tjb_mac_lane``, weight sequencer and broadcast,   ``clk``
+                    node operand capture, edge operand loader, score chain,
+                    threshold
+``tjb_aggregate``   32 x 48-bit node-embedding register file, neighbour sum,          ``clk``
+                    embedding RAM writes
+``tjb_union_find``  edge queue, 32 x 5-bit label table, snapshot                      ``clk``
+``tjb_jet_build``   per-label pT sum, track count and leading track                   ``clk``
+``tjb_jet_sort``    eight-entry insertion sort, jet output registers                  ``clk``
+``tjb_config``      core half of the settings transfer, per-window set numbers,       ``clk``
+                    status bundle
+``tjb_ring``        ring station, registers, guard, weight writes                     ``ring_clk``
+==================  ================================================================  ====================
 
 The memories, clock gates and synchronizers sit behind the wrappers ``tjb_trk_buf``, ``tjb_nl_ram``, ``tjb_emb_ram``, ``tjb_wt_ram``, ``tjb_clock_gate`` and ``tjb_sync``.
 
@@ -121,18 +121,18 @@ The jet builder reads the W3 event's tracks (cycles 176 to 207), adds each track
 Memories
 --------
 
-=============  =====================  =================================================  ========================
-Instance       Macro                  Use                                                Clocks
-=============  =====================  =================================================  ========================
-``u_trk_buf``  ``fakeregfile_128x64`` track buffer, 4 events x 32 tracks (row            write and read on
-                                      ``32 * slot + index``)                             ``clk``
-``u_nl_ram0``  ``fakeram_32x46``      neighbour lists of even events                     ``clk``
-``u_nl_ram1``  ``fakeram_32x46``      neighbour lists of odd events                      ``clk``
-``u_emb_ram``  ``fakeregfile_64x64``  neighbour sums, 2 events x 32 (row                 write and read on
-                                      ``32 * parity + index``)                           ``clk``
-``u_wt_ram``   ``fakeregfile_128x64`` weights, 8 sets of 16 words                        write on ``ring_clk``,
-                                                                                         read on ``clk``
-=============  =====================  =================================================  ========================
+=============  ======================  =================================================  ========================
+Instance       Macro                   Use                                                Clocks
+=============  ======================  =================================================  ========================
+``u_trk_buf``  ``fakeregfile_128x64``  track buffer, 4 events x 32 tracks (row            write and read on
+                                       ``32 * slot + index``)                             ``clk``
+``u_nl_ram0``  ``fakeram_32x46``       neighbour lists of even events                     ``clk``
+``u_nl_ram1``  ``fakeram_32x46``       neighbour lists of odd events                      ``clk``
+``u_emb_ram``  ``fakeregfile_64x64``   neighbour sums, 2 events x 32 (row                 write and read on
+                                       ``32 * parity + index``)                           ``clk``
+``u_wt_ram``   ``fakeregfile_128x64``  weights, 8 sets of 16 words                        write on ``ring_clk``,
+                                                                                          read on ``clk``
+=============  ======================  =================================================  ========================
 
 Each wrapper registers every address, data and enable in flops beside the macro and registers the read data beside it, so a read takes three cycles from request to data. The macros give read data 218 ps after the clock and have only a typical view, so their timing carries a 10% derate. Write and chip enables are ANDed with ``not scan_en`` and with the reset pin of their clock domain at the macro pins (on the single-port neighbour-list RAMs the chip enable, which also qualifies the write). A scan shift therefore never writes a memory. After a shift the request flops in front of each memory hold pattern data, and the reset pins, which must already be low when ``scan_en`` falls, keep that data away from the memories until the synchronized resets have cleared it, so the weights survive a shift and the return to functional mode. For IR analysis each macro draws 2 mW.
 
