@@ -234,7 +234,7 @@ commit gives. Sign-off, with the lock beside the clone, gave::
 
 The own checks then all passed (SLVT 12.1% of 88,005 cells, 65.2% of the L, clock report worst skew 119.7 ps and insertion 478.3 ps, scan shift and return with 0 memory words changed, slices 100%). The whole make took 24 minutes. Its figures equal those of run 12a, and ``runs/signoff.csv`` holds them
 (``runs/12_signoff_excerpt.txt``). ``make views`` then wrote the hand-off views from this
-database in 7 minutes (``doc/handoff.rst``, section Run 12).
+database in 7 minutes (the figures then stood in the hand-off note, since shrunk to one line for run 12).
 
 The ECO stage copies the routed database with its date, so the copy always looks older
 than the stage's stamp, and every ``make`` runs the two-minute measurement again. The
