@@ -59,7 +59,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make unit-cells` | the same synthesis with each unit of the top level kept as a module, and a table of every unit's cells and area, under `build/units/` |
 | `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place`, `cts`, `grt`, `drt`, `eco`, `final` | one database per stage under `build/flow/`, the final one at `build/flow/final/tjb.odb` |
 | `make gds` | `build/flow/final/tjb.gds`, merged by the flow's KLayout step |
-| `make views` | abstract LEF, netlist, SDC, and a Liberty view and SPEF for each of SS, TT and FF, under `build/flow/views/` (`doc/handoff.rst`) |
+| `make views` | abstract LEF, netlist, SDC, a Liberty view and SPEF for each of SS, TT and FF, and shift-mode Liberty views at SS and FF, under `build/flow/views/`, each read back by OpenSTA and Yosys (`doc/handoff.rst`) |
 | `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, then `make own-checks` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
