@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. The integrator gets the GDS (``build/flow/final/tjb.gds``), the slice-placement script (``flow/slice.tcl``) and the views below, which ``make views`` writes from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. Apart from the last section, every figure in this note was read from the views that the current view scripts wrote from the final database of run 13, or from that database and its GDS.
+The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. The integrator gets the GDS (``build/flow/final/tjb.gds``), the slice-placement script (``flow/slice.tcl``) and the views below, which ``make views`` writes from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. Apart from the last section, every figure in this note was read from the views that the current view scripts wrote from the final database of run 15, or from that database and its GDS. The views of run 15 equal those that the same scripts wrote from run 13's database byte for byte (the SPEF files apart from their date line), and its GDS equals run 13's apart from the dates in its records.
 
 Views
 -----
@@ -44,12 +44,12 @@ How the views are made
 * Every timing view has an OpenROAD session of its own, with only its corner's cell libraries loaded. With several corners loaded, ``write_timing_model`` gives the fast view the slow corner's clock-to-output. SS and FF use the libraries of the flow, and TT the kit's TT NLDM files. The five memories have one typical view, which is used at every corner.
 * The three functional sessions run first. Each extracts the final database with the platform's ``rcx_patterns.rules`` and writes its SPEF, and each shift session reads the SPEF of its corner. The platform has one extraction model, so the three SPEF files differ only in their date line.
 * The views are written from run-time copies of the mode's SDC files in ``build/flow/views/constraints/``, with every ``set_driving_cell`` line left out, because ``write_timing_model`` counts the clock port's driving cell into every arc. It also sets aside port delays, port loads and derates, so the views hold the block's own delays without OCV. The session adds the semicolon after the cell area that ``write_timing_model`` leaves out, and marks the file as generated in a comment on its first line.
-* With SE at 1 the kit's clock gate keeps only its falling arc from CLK to GCLK, and the timer would stop the rising clock at every clock gate. The shift sessions therefore hold ``scan_en`` at 1 on every pin of its buffer tree except the clock-gate SE pins, which stay free with their checks off. On the database of run 13 this held 16,060 pins at 1 and 2 at 0, and freed 218 SE pins.
+* With SE at 1 the kit's clock gate keeps only its falling arc from CLK to GCLK, and the timer would stop the rising clock at every clock gate. The shift sessions therefore hold ``scan_en`` at 1 on every pin of its buffer tree except the clock-gate SE pins, which stay free with their checks off. On the database of run 15 this held 16,060 pins at 1 and 2 at 0, and freed 218 SE pins.
 * The SS functional session writes ``tjb.sdc``, which covers the functional mode only.
 * The last session writes the abstract and the netlist, reads every view back and fails the target on any fault. It holds the abstract to the database (size, pins, directions, supply pins on M9 only, the L obstructed on M1 to M9 and nothing in the notch), and checks every port's direction, arcs and clock in each of the five timing views against the interface. It also checks the corner order of the figures, requires both clocks at 5 ns in the shift sessions, counts the SPEF nets and netlist instances against the database, and reads ``tjb.sdc`` with ``tjb_ss.spef`` back, which must give the SS session's slack again. Every timing view must read in OpenSTA without a warning and in Yosys with the cell and all its ports. The summary is written to ``build/flow/reports/views.txt``.
-* The target reruns when its scripts, the SDC files or the final stage's inputs change. The sessions run one after another on two threads each. On the database of run 13 each took 55 to 93 s and at most 1.8 GB, and the six took 7 minutes 29 seconds.
+* The target reruns when its scripts, the SDC files or the final stage's inputs change. The sessions run one after another on two threads each. In run 15 ``make views`` took 7 minutes 48 seconds beside the sign-off run. On run 13's database each session took 55 to 93 s and at most 1.8 GB.
 
-The read-back passed on the database of run 13 with 255 ports, 88,024 instances and 87,599 nets, and ``tjb.sdc`` with ``tjb_ss.spef`` gave the SS session's slack again (+12.4 ps setup, +25.7 ps hold).
+The read-back passed on the database of run 15 with 255 ports, 88,024 instances and 87,599 nets, and ``tjb.sdc`` with ``tjb_ss.spef`` gave the SS session's slack again (+12.4 ps setup, +25.7 ps hold).
 
 Outline and notch
 -----------------
@@ -58,7 +58,7 @@ Outline and notch
 
 The notch is meant for the link-receive block's SerDes macro, and the top may put cells, macros, wires and its own supply straps there on any layer. Its shapes must keep the kit's spacing to the L, which the abstract obstructs up to the outline. A placer that takes ``SIZE`` as occupied will not put a macro in the notch, so the SerDes macro must be placed by hand and checked against the L.
 
-In the GDS of run 13 the only shape in the notch is the die-area box on layer 235/0, which covers the whole bounding box. A top-level check of boundary overlaps must use the L instead.
+In the GDS of run 15 the only shape in the notch is the die-area box on layer 235/0, which covers the whole bounding box. A top-level check of boundary overlaps must use the L instead.
 
 Pins
 ----
@@ -233,7 +233,7 @@ The views report also gives single figures for the valid pins, which lie inside 
 * ``scan_en`` is constant in each mode (0 in the functional views, 1 in the shift views), so it has no arc in any view, and the top times its changes itself.
 * ``jet_data[63:52]`` are reserved, tied low, and have no arc.
 * Neither the views nor ``tjb.sdc`` set a driving cell. The block's own sign-off drives every input with ``BUFx2_ASAP7_75t_L`` and loads every port with 5 fF.
-* ``tjb.sdc`` counts the port budgets of the specification from the register nearest the mean clock arrival, chosen at SS. On the database of run 13 these are ``u_emb_ram.read_word[11]$_DFF_P_/CLK`` for ``clk`` and ``u_ring.middle_word[9]$_DFF_P_/CLK`` for ``ring_clk``.
+* ``tjb.sdc`` counts the port budgets of the specification from the register nearest the mean clock arrival, chosen at SS. On the database of run 15 these are ``u_emb_ram.read_word[11]$_DFF_P_/CLK`` for ``clk`` and ``u_ring.middle_word[9]$_DFF_P_/CLK`` for ``ring_clk``.
 
 The sessions report the block's slack without port drivers as follows (ps). Total negative slack is zero in every session.
 
@@ -292,7 +292,7 @@ Assertion is asynchronous, so the views give the resets no hold arc. Besides its
 Scan
 ----
 
-Full scan uses eight chains. Chains 0 to 6 hold the core-clock flops, and chain 7 holds the ring-clock flops, so no chain mixes clocks. The flop counts come from ``build/flow/scan_chains.tsv`` and match the chains that ``scripts/scan_chains.tcl`` traces in the final database of run 13. The scan flops (SDFH) drive only QN, so a chain of odd length delivers the inverse of the bits shifted in. The setup, hold and clock-to-output figures are those of the shift views.
+Full scan uses eight chains. Chains 0 to 6 hold the core-clock flops, and chain 7 holds the ring-clock flops, so no chain mixes clocks. The flop counts come from ``build/flow/scan_chains.tsv`` and match the chains that ``scripts/scan_chains.tcl`` traces in the final database of run 15. The scan flops (SDFH) drive only QN, so a chain of odd length delivers the inverse of the bits shifted in. The setup, hold and clock-to-output figures are those of the shift views.
 
 .. list-table::
    :header-rows: 1
