@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 14 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - 11,845 router markers after the first iteration of the trial
      -
      - 14_eco_route_diagnosis.rst
+   * - 15
+     - 22
+     - clean rebuild from a fresh clone through GDS, the whole sign-off run (SIGNOFF PASS), the own checks, the views and the release run (SIGNOFF PASS)
+     - +12.4 extracted (+11.3 on the ECO's estimate, +10.0 at global routing)
+     - 0
+     - 23.3 / 3.6 (SS / FF, extracted)
+     - 0
+     - router 0, sign-off routing 0, DRC deck 0 (258 rules, 52 of 260 windows)
+     - 13,889
+     - 15_clean_rebuild.rst
