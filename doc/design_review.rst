@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings DR-1 to DR-7 are faults in the plan that were known before design work, each with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. Finding V-1 is a case on which the interface note and the verification plan gave different outcomes. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
+Findings DR-1 to DR-7 are faults in the plan that were known before design work, each with a concrete failing case. A second reading of the plan and the requirements gave findings R2-1 to R2-3. Finding V-1 is a case on which the interface note and the verification plan gave different outcomes. Findings E1-1 to E1-6 come from a review of the plan for ECO 1 (specification, section ECO 1: damaged-event flag) by a reader who had only the requirements, the specification and the interface note. The test column names the testbench run (``+test=NAME``) or the run record that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +72,33 @@ Findings DR-1 to DR-7 are faults in the plan that were known before design work,
      - none
      - The clock tree aims at 30 ps for margin.
      - sign-off ``clocks`` check
+   * - E1-1
+     - Before phasing, a word without ``trk_first`` is sampled at the free-running cycle 0. Read by the rule order, it counts as ``missing_first``, whose row had no phasing condition, and the plan's cycle-0 branch would set the flag, which could then reach event 0.
+     - serious under that reading
+     - ``missing_first`` counts only once the counter is phased, as the RTL already did, and every word without ``trk_first`` before phasing is ``valid_outside`` and flags nothing. The flag loads the ``missing_first`` increment of cycle 0, which is 0 on the phasing word, and is set by other errors only while phased.
+     - ``damaged`` (stray words before phasing, one at a free-running window boundary, event 0 unflagged)
+   * - E1-2
+     - ``rst_n`` falls during an event's burst of jet words. The reset takes effect three cycles later, so some words of the event are on the pins, with their flag, although the note said that events in flight at the reset are never sent.
+     - minor
+     - The interface note now says that an event in flight when the reset takes effect is not sent, and that words of a burst already on the pins at that moment stay as sent. Release 1.0 behaves the same.
+     - not covered by a bench run (listed in the verification plan)
+   * - E1-3
+     - The cone of ``data_q[52]`` runs from the window counter and ``damaged_w3_q`` in the frame (about x 101, y 73 um) to the jet pins at x 185 um on the south edge, some 150 um, and the plan counted no repeaters.
+     - minor
+     - The ECO stage gives every new net the wire capacitance of its half-perimeter and runs the repairs on the ECO database, whose start has no miss. Their buffers count among the cells added.
+     - ECO stage log and the ECO's sign-off ``slack`` and ``electrical`` checks (runs/16)
+   * - E1-4
+     - Four new flops lie within 9 um of each other, and sending them to four chains stitched by location would cross the die. With some chain lengths the five-shortest rule also fails to reduce the spread.
+     - minor
+     - The chain lengths are listed. Each new flop goes to the shortest chain that has a flop within 20 um of it, after that chain's nearest flop.
+     - ECO stage log (chain lengths before and after) and the scan shift simulation on the ECO's database
+   * - E1-5
+     - The plan kept every other wire yet destroyed the wires of the nets that DRT-1231 names. The clock leaf nets that gain a sink are rerouted too, which moves the arrivals of their other sinks, port registers among them.
+     - minor
+     - The plan now says which nets lose their wires and why. The clock leaves are routed again, and their sinks' arrivals and the port-register skew are reported after the ECO.
+     - ECO's sign-off ``clocks`` check and own clock report (runs/16)
+   * - E1-6
+     - Release 1.0's Liberty views show ``jet_data[52]`` as an output driven by a tie cell, with no arc from ``clk``, so the top level would never time bit 52.
+     - minor
+     - The hand-off views are written again from the ECO's database.
+     - ``make views`` on the ECO's database

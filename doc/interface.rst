@@ -59,27 +59,50 @@ Protocol errors
 
 Every error drops the word concerned and adds one to an 8-bit counter that wraps at 256. The counters are read on the ring (register ``ERRORS0`` and ``ERRORS1``) and are cleared only by the core reset. The rules are applied in this order to each word with ``trk_valid``:
 
-===================  ==============================================================  ===============================
-Counter              Case                                                            Outcome
-===================  ==============================================================  ===============================
-``first_off_frame``  ``trk_first`` on any window cycle but 0, once the counter is    word dropped, the open event
-                     phased                                                          (if any) goes on
-``missing_first``    a word without ``trk_first`` on window cycle 0                  word dropped, the window is an
-                                                                                     event with no tracks
-``extra_word``       a word of an open event that already holds 32 words             word dropped; a ``trk_last`` on
-                                                                                     it still closes the event
-``valid_outside``    a word without ``trk_first`` while no event is open, including  word dropped
-                     before the counter is phased
-``missing_last``     an event still open at the end of window cycle 503              counted once, the event closes
-                                                                                     with the words it holds
-===================  ==============================================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 24 20
+
+   * - Counter
+     - Case
+     - Outcome
+     - Event flagged (bit 52)
+   * - ``first_off_frame``
+     - ``trk_first`` on any window cycle but 0, once the counter is phased
+     - word dropped, the open event (if any) goes on
+     - the window's event, open or not
+   * - ``missing_first``
+     - a word without ``trk_first`` on window cycle 0, once the counter is phased
+     - word dropped, the window is an event with no tracks
+     - the window's event
+   * - ``extra_word``
+     - a word of an open event that already holds 32 words
+     - word dropped; a ``trk_last`` on it still closes the event
+     - the open event
+   * - ``valid_outside``
+     - a word without ``trk_first`` while no event is open, including before the counter is phased
+     - word dropped
+     - the window's event once the counter is phased, none before
+   * - ``missing_last``
+     - an event still open at the end of window cycle 503
+     - counted once, the event closes with the words it holds
+     - the event that it closes
+
+Each error is counted in the window cycle in which its word is sampled, and ``missing_last`` in cycle 503. Once the counter is phased, every window is an event and every counted error flags the event of the window in which it is counted: bit 52 of each of that event's eight jet words is 1. The open event is always the window's event, because an event closes at the latest at the end of its window. The flag marks the event as damaged, and the counters give the cause. It follows these rules:
+
+* Two or more errors in one event set the flag once, and each error is still counted.
+* ``missing_last`` is counted at the end of cycle 503 and flags the event that it closes. ``missing_first`` is counted in cycle 0 and flags the new window's event, so a first word that arrives a cycle late flags only its own window's event. One that arrives a cycle early (``first_off_frame`` in cycle 503) flags the window in which it arrives, and its event's later words flag the next window too, through ``missing_first`` or ``valid_outside``.
+* Words after an event's ``trk_last`` in the same window are counted in ``valid_outside`` and flag that event.
+* Before the counter is phased no event exists. Every word without ``trk_first`` is then counted in ``valid_outside``, whatever the free-running cycle, and flags nothing, so the first event starts unflagged.
+* A word sampled while the core reset is in effect is neither counted nor flagged. The events after the reset start unflagged. An event in flight when the reset takes effect is not sent. If that moment falls inside its burst of jet words, the words already on the pins stay as sent, with their flag, and the rest are not sent.
+* An event whose words are not sent (``CTRL.jet_enable`` at 0) sends no flag either.
 
 A word with both ``trk_first`` and ``trk_last`` on window cycle 0 is an event of one track.
 
 Jet stream
 ----------
 
-Every event sends exactly eight jet words on consecutive cycles, highest summed pT first. ``jet_first`` marks the first word and ``jet_last`` the eighth. The first word of the event whose ``trk_first`` was on the pins in cycle 0 is on the jet pins in cycle 1,768 and the last in cycle 1,775, so the latency from the first track word to the last jet word is exactly 1,775 cycles for every event, against the 2,016 allowed. Events follow every 504 cycles, and ``jet_valid`` is low between them.
+Every event sends exactly eight jet words on consecutive cycles, highest summed pT first. ``jet_first`` marks the first word and ``jet_last`` the eighth. The first word of the event whose ``trk_first`` was on the pins in cycle 0 is on the jet pins in cycle 1,768 and the last in cycle 1,775, so the latency from the first track word to the last jet word is exactly 1,775 cycles for every event, against the 2,016 allowed. Events follow every 504 cycles, and ``jet_valid`` is low between them. Between bursts ``jet_data`` is zero, except in the one cycle after a core reset has cut a burst (see Protocol errors).
 
 =========  ===========  ====================================================
 Bits       Field        Meaning
@@ -89,10 +112,15 @@ Bits       Field        Meaning
 40:30      phi          phi of the leading track
 46:41      tracks       number of tracks in the cluster, 1 to 32
 51:47      label        lowest track index in the cluster
-63:52                   zero
+52         damaged      1 when a protocol error was counted in the event's
+                        window (see Protocol errors), the same in all eight
+                        words
+63:53                   zero
 =========  ===========  ====================================================
 
-A jet is a cluster of at least one track. The leading track is the one with the highest pT, and of equal pT the lower index. Jets are ordered by descending ``pt_sum``, and of equal sums by ascending ``label``. An event with fewer than eight clusters fills the remaining words with the empty-jet word, which is all zeros. The empty word is the only word with ``tracks`` equal to 0.
+Bit 52 is added by release 1.1. Release 1.0 sends it as 0.
+
+A jet is a cluster of at least one track. The leading track is the one with the highest pT, and of equal pT the lower index. Jets are ordered by descending ``pt_sum``, and of equal sums by ascending ``label``. An event with fewer than eight clusters fills the remaining words with the empty-jet word, which is zero apart from bit 52. The empty word is the only word with ``tracks`` equal to 0, so a damaged event with no clusters sends eight words with only bit 52 set.
 
 When ``CTRL.jet_enable`` is 0 for an event (as sampled when it reaches its output window), its eight words are not sent and ``jet_valid`` stays low. Events that were in flight when the core reset was asserted are never sent.
 

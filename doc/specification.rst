@@ -240,3 +240,72 @@ Timing budgets
 * Port registers must have clock arrivals within 44.6 ps of their mean (the larger of 5% of the period and 30 ps). The tree aims at 30 ps.
 * Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 * SLVT is limited to 25% of the cells.
+
+ECO 1: damaged-event flag
+-------------------------
+
+Release 1.1 adds one flag to the jet words. The error counters on the ring count over a whole run, so the jet sorter can't tell an event that lost words to a protocol error from a clean one, and an event that lost every word to ``missing_first`` looks like a sector with no tracks. Bit 52 of every jet word of an event, its empty-jet words included, is 1 when a protocol error was counted in the event's window (interface note, Protocol errors). The change is made as an ECO on release 1.0's final database. The release-1.0 RTL, tests and scripts are not edited, and the RTL, model and test changes are patches in ``eco/`` that the build applies to a copy.
+
+Flag rule
+~~~~~~~~~
+
+Once the window counter is phased, every window is an event, and every error is counted in exactly one window cycle. The flag of an event is the OR of the five counters' increments over its window cycles 0 to 503. ``missing_last`` is counted at the end of cycle 503 and so flags the event that it closes, and ``missing_first`` is counted in cycle 0 and so flags the new event. ``valid_outside`` before phasing flags nothing, because no event exists then. Two errors in one event set the same flag, and each is still counted.
+
+Registers and logic
+~~~~~~~~~~~~~~~~~~~
+
+The flag travels beside the event's track count, which is already carried from window to window, so the four events in flight each hold one flag bit at every boundary. Five flops are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Next state
+   * - ``damaged``
+     - ``tjb_ingest``
+     - at window cycle 0 the ``missing_first`` increment of that cycle, else itself ORed with the window's error increments while phased, and 0 in reset
+   * - ``damaged_w1_q``
+     - ``tjb_frame``
+     - ``damaged`` at window cycle 0, like ``tracks_w1_q``, and 0 in reset
+   * - ``damaged_w2_q``
+     - ``tjb_frame``
+     - ``damaged_w1_q`` at window cycle 0, and 0 in reset
+   * - ``damaged_w3_q``
+     - ``tjb_frame``
+     - ``damaged_w2_q`` at window cycle 0, and 0 in reset
+   * - ``data_q[52]``
+     - ``tjb_jet_sort``
+     - ``send`` AND ``damaged_w3_q`` in every cycle, like bits 51:0
+
+* In window cycle 0, ``damaged`` still holds the event that is leaving W0, with the errors of its cycle 503, so ``tjb_frame`` takes it into ``damaged_w1_q`` on the same edge as the track count. This is the rule that ``word_count`` and ``tracks_w1_q`` already follow.
+* The jet words of the W3 event leave at window cycles 254 to 261. ``damaged_w3_q`` is loaded at cycle 0 of that window and holds until the next cycle 0, so all eight words carry the same bit.
+* The core reset clears the four flag registers with the rest of their units, and the events in flight are never sent. After a reset ``send`` is 0 until the first event reaches W3, so ``data_q[52]`` reads 0 one cycle after the reset takes effect, as bits 51:0 do.
+* ``jet_enable`` at 0 keeps ``send`` low, so an event that is not sent sends no flag either.
+* The latency, the interval, bits 51:0 and 63:53, and every register on the ring are unchanged. Bits 63:53 stay zero.
+
+Cost and placement
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the flow's settings. The cones of the five new registers are copied from that netlist into the release-1.0 database, with their leaves on the existing registers of the same names, and the cell that drives ``jet_data[52]`` in release 1.0 (the output buffer on a tie cell) is joined to the new register. The tie cell is then dead and removed. Each cone repeats its decodes of the window counter (cycle 0, cycle 503 and the output window) rather than sharing the existing gates, whose names synthesis does not keep, so we expect about 40 to 70 new cells, hold buffers aside.
+
+* ``damaged`` goes beside ``u_ingest.event_open`` (about x 109, y 72 um), in the front end at the notch.
+* The three frame flags go beside ``u_frame.tracks_w1_q`` to ``tracks_w3_q`` and ``event_w3_q`` (about x 101, y 73 um).
+* ``data_q[52]`` goes beside ``data_q[51]`` near the jet pins on the south edge, where the output buffer of ``jet_data[52]`` stands (x 185 um).
+* Each new cell is first put at the mean of the pins that it connects, then legalized into free sites with every cell of release 1.0 locked, so no start cell moves. A cone that spans the frame and the back end is therefore spread along its nets. The fill cells are removed before legalization and the free sites are filled again afterwards.
+* Each new flop's clock pin joins the leaf net of the core clock tree that clocks its neighbour in the same unit, so the tree gains five sinks and no buffer. The new output register's clock arrival must stay within the port-register skew bar.
+
+Scan
+~~~~
+
+The new flops are scan flops (``SDFHx1``) and join the core-clock chains. Release 1.0's core chains hold 2,240, 2,241, 2,241, 2,240, 2,241, 2,243 and 2,241 flops (chains 0 to 6). A chain is stitched by location, so a new flop joins a chain that has a flop near it. Each new flop goes to the shortest chain with a flop within 20 um of it, counting the flops already added, and is inserted after that chain's nearest flop, so one existing scan-in pin per new flop is reconnected. Five flops can't bring seven chains with a spread of three flops within one flop of each other. The rule keeps the longest chain's length where a shorter chain is near, and the record gives the new lengths. A chain of odd length delivers its bits inverted at ``scan_out``, so the chains that change length change parity, and the integration notes give the new table.
+
+Routing and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+* Only the changed nets are routed, and every net that the route does not need keeps its wires. A route of the loaded release-1.0 database stops with DRT-1231 where a routing tile's edge falls between a pin's wire joint and its access points (run 14). The ECO stage therefore also destroys the wires of the nets whose joints lie on the edges of the tiles that the route will use, routes them again, and records the nets rerouted and the route's time.
+* The five clock leaf nets that gain a sink lose their wires and are routed again. The stage reports the clock arrival of every sink on them, and of every port register, before and after the ECO.
+* New nets longer than the repair's limits get buffers from a repair run on the ECO database. The release-1.0 database has no slew, capacitance or timing miss, so that repair acts only where the ECO made one, and its buffers count among the cells added.
+* The ECO has its own sign-off configuration with the same locked limits, a ``[frozen]`` table whose start is release 1.0's final database, and goals for the cells added and the nets rerouted. The bench runs the patched testbench on the patched RTL and on the ECO's netlist, and the equivalence checks compare the ECO's netlist with the patched RTL.
+* The structure check's list of constant outputs loses ``jet_data[52]``.
+* The hand-off views are written again from the ECO's database, so the Liberty views carry the arc from ``clk`` to ``jet_data[52]`` at every corner.
