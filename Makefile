@@ -187,10 +187,23 @@ $(BUILD)/final/tjb.png $(BUILD)/final/tjb_small.png &: $(STAMPS)/final_image.in 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 # The own checks run after a failed sign-off run too, and the target then fails
+# Release 1.0 is signed off beside the ECO stage, and the ECO once it is built. A
+# failure of either still lets the other run, and the target then fails.
+SIGNOFF_BESIDE_JOBS ?= 6
 signoff: $(BUILD)/final/tjb.gds $(BUILD)/final/tjb.png
-	@status=0; \
-	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	( signoff run signoff/tjb.toml -j $(SIGNOFF_BESIDE_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \
+	  echo "exit $$?" ) > build/signoff/full.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco1-gds eco1-image || status=1; \
+	wait $$release; cat build/signoff/full.log; \
+	tail -1 build/signoff/full.log | grep -qx "exit 0" || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ -f $(ECO1)/final/tjb.gds ] && [ -f $(ECO1)/final/tjb.png ]; then \
+		signoff run signoff/tjb_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	else \
+		echo "ECO 1 was not built, so it is not signed off"; status=1; \
+	fi; \
 	exit $$status
 
 # PICTURE
@@ -212,6 +225,74 @@ flow-ci: $(BUILD)/8_place.odb
 	TJB_CHECK_ODB=$(BUILD)/8_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_ci.log
 check-floorplan: $(BUILD)/8_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# ==============================================================================
+# ECO 1: DAMAGED-EVENT FLAG (RELEASE 1.1)
+# ==============================================================================
+# The release's tree is copied, the patches in eco/eco1 are applied to the copy, and
+# the copy's cases are generated again. The patched RTL is synthesized with the flow's
+# settings, flow/eco1_patch.py reads the new logic off the two netlists, and
+# flow/eco1.tcl puts it into release 1.0's final database and routes the changed nets.
+
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_FLOW := $(ECO1)/flow
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_TREE := design.json rtl models tb tests model
+ECO1_TREE_FILES = $(shell find $(ECO1_TREE) -type f -not -path '*/__pycache__/*' | sort)
+ECO1_ENV := TJB_ECO_BUILD=$(CURDIR)/$(ECO1) TJB_ECO1_EDITS=$(CURDIR)/$(ECO1)/13_eco1_edits.tcl \
+	TJB_ECO1_RESULTS=$(CURDIR)/$(ECO1_FLOW)/results
+
+$(ECO1_STAMPS)/src.in: FORCE
+	@mkdir -p $(@D)
+	$(call stamp,$(ECO1_PATCHES) $(ECO1_TREE_FILES) scripts/eco_design.py)
+
+.PHONY: eco1-src eco1-synth eco1-edit eco1 eco1-gds eco1-image
+eco1-src: $(ECO1)/design.json
+$(ECO1)/design.json: $(ECO1_STAMPS)/src.in
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_TREE) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	cd $(ECO1_SRC) && $(PYTHON) tests/gen_cases.py && $(PYTHON) tests/gen_cases.py --check
+	$(PYTHON) scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
+
+# The synthesis keeps stamps of its own under the ECO's build folder
+eco1-synth: $(ECO1)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1_FLOW) DESIGN_JSON=$(ECO1_SRC)/design.json
+
+$(ECO1_STAMPS)/edit.in: eco1-synth FORCE
+	@mkdir -p $(@D)
+	$(call stamp,$(STAGE_TCL) flow/eco1.tcl flow/eco1_patch.py constraints/tjb_func.sdc $(ECO1_FLOW)/results/1_synth.v $(STAMPS)/final.in)
+$(ECO1_STAMPS)/route.in: $(ECO1_STAMPS)/edit.in FORCE
+	$(call stamp,$(STAGE_TCL) flow/eco1.tcl $(ECO1_STAMPS)/edit.in)
+$(ECO1_STAMPS)/final_image.in: $(ECO1_STAMPS)/route.in FORCE
+	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(ECO1_STAMPS)/route.in)
+
+eco1-edit: $(ECO1)/13_eco1_edit.odb
+$(ECO1)/13_eco1_edit.odb: $(ECO1_STAMPS)/edit.in | $(BUILD)/final/tjb.odb
+	@mkdir -p $(ECO1)/logs
+	$(PYTHON) flow/eco1_patch.py $(ECO1_FLOW)/results/1_synth.v $(BUILD)/final/tjb.v eco1 $(ECO1)/13_eco1_edits.tcl
+	$(ECO1_ENV) TJB_ECO1_STAGE=edit $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1)/logs/13_eco1_edit.log
+
+eco1: $(ECO1)/final/tjb.odb
+$(ECO1)/final/tjb.odb: $(ECO1_STAMPS)/route.in | $(ECO1)/13_eco1_edit.odb
+	$(ECO1_ENV) TJB_ECO1_STAGE=route $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1)/logs/14_eco1_route.log
+
+eco1-gds: $(ECO1)/final/tjb.gds
+$(ECO1)/final/tjb.gds: $(ECO1_STAMPS)/route.in | $(ECO1)/final/tjb.odb
+	rm -f $(ECO1_FLOW)/results/6_1_merged.gds $(ECO1_FLOW)/results/6_final.gds
+	$(MAKE) --no-print-directory orfs-gds BUILD=$(ECO1_FLOW)
+	cp $(ECO1_FLOW)/results/6_final.gds $@
+
+.PHONY: orfs-gds
+orfs-gds:
+	$(ORFS) do-gds
+
+eco1-image: $(ECO1)/final/tjb.png
+$(ECO1)/final/tjb.png $(ECO1)/final/tjb_small.png &: $(ECO1_STAMPS)/final_image.in | $(ECO1)/final/tjb.odb
+	TJB_IMAGE=final TJB_BUILD=$(CURDIR)/$(ECO1) $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(ECO1)/logs/15_eco1_image.log
 
 # ==============================================================================
 # HAND-OFF VIEWS
@@ -247,7 +328,8 @@ $(VIEWS)/tjb.lef: $(STAMPS)/views.in | $(BUILD)/final/tjb.odb
 # The project's own checks beside signoff. Each prints one CHECK line, and fails on a
 # miss or when it cannot run. own-checks runs them all on the final database.
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+CHECK_DESIGN ?= design.json
 CHECK_ODB ?= build/flow/final/tjb.odb
 CHECK_SYNTH_NETLIST ?= build/flow/results/1_synth.v
 CHECK_SCAN_ODB ?= build/flow/7_scan_stitch.odb
@@ -270,10 +352,10 @@ export TJB_SPEF_FAST := $(CHECK_SPEF_FAST)
 
 .PHONY: own-checks $(OWN_CHECKS)
 xprop:
-	$(call run_check,xprop,scripts/xprop.sh --netlist $(CHECK_SYNTH_NETLIST))
+	$(call run_check,xprop,scripts/xprop.sh --design $(CHECK_DESIGN) --netlist $(CHECK_SYNTH_NETLIST) --out $(CHECKS)/xprop)
 
 scan_shift:
-	$(call run_check,scan_shift,scripts/scan_shift.sh --odb $(CHECK_SCAN_ODB))
+	$(call run_check,scan_shift,scripts/scan_shift.sh --odb $(CHECK_SCAN_ODB) --out $(CHECKS)/scan)
 
 slvt_share:
 	$(call run_check,slvt_share,TJB_CHECK_INPUT=$(CHECK_SLVT_INPUT) $(CHECK_OPENROAD) scripts/slvt_share.tcl)
@@ -282,10 +364,10 @@ l_utilization:
 	$(call run_check,l_utilization,TJB_CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/l_utilization.tcl)
 
 clock_report:
-	$(call run_check,clock_report,scripts/clock_report.sh --odb $(CHECK_ODB))
+	$(call run_check,clock_report,scripts/clock_report.sh --odb $(CHECK_ODB) --out $(CHECKS)/clock)
 
 clock_slew:
-	$(call run_check,clock_slew,scripts/clock_slew.sh --odb $(CHECK_ODB))
+	$(call run_check,clock_slew,scripts/clock_slew.sh --odb $(CHECK_ODB) --out $(CHECKS)/clock)
 
 slice_check:
 	$(call run_check,slice_check,TJB_CHECK_ODB=$(CHECK_ODB) TJB_SLICE_SITES=$(CHECK_SLICE_SITES) $(CHECK_OPENROAD) scripts/slice_check.tcl)
@@ -304,6 +386,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
+# The same checks on the ECO's final database, its patched RTL and its netlist
+.PHONY: own-checks-eco1
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks CHECKS=build/checks-eco1 CHECK_ODB=$(ECO1)/final/tjb.odb \
+		CHECK_SYNTH_NETLIST=$(ECO1_FLOW)/results/1_synth.v CHECK_DESIGN=$(ECO1_SRC)/design.json
+
 # ==============================================================================
 # RTL CHECKS AND CONTINUOUS INTEGRATION
 # ==============================================================================
@@ -314,7 +402,7 @@ CI := build/ci
 SIGNOFF_JOBS ?= 8
 LINT_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: ci cases cases-check model-test lint signoff-function signoff-early
+.PHONY: ci cases cases-check model-test lint signoff-function signoff-function-eco1 signoff-early
 cases:
 	$(PYTHON) tests/gen_cases.py
 
@@ -342,14 +430,18 @@ lint:
 signoff-function:
 	signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function
 
+# The ECO's function checks run on the patched copy of the tree
+signoff-function-eco1: $(ECO1)/design.json
+	signoff run signoff/tjb_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/function_eco1
+
 signoff-early: $(BUILD)/8_place.odb
 	signoff run signoff/tjb.toml --early $(BUILD)/8_place.odb -j $(SIGNOFF_JOBS) --out $(CI)/early
 
-# The function checks run beside the flow, on four jobs against the flow's eight
-# threads, and their log is printed once both have ended
-CI_STEPS := cases-check model-test lint flow-ci signoff-early signoff-function
-CI_BESIDE := signoff-function
-CI_BESIDE_JOBS ?= 4
+# The function checks of release 1.0 and of the ECO run beside the flow, on three jobs
+# each against the flow's eight threads, and each log is printed once its step is due
+CI_STEPS := cases-check model-test lint flow-ci signoff-early signoff-function signoff-function-eco1
+CI_BESIDE := signoff-function signoff-function-eco1
+CI_BESIDE_JOBS ?= 3
 ci:
 	@mkdir -p $(CI); passed=0; failed=0; \
 	for step in $(CI_BESIDE); do \
