@@ -76,7 +76,7 @@ Findings DR-1 to DR-7 are faults in the plan that were known before design work,
      - Before phasing, a word without ``trk_first`` is sampled at the free-running cycle 0. Read by the rule order, it counts as ``missing_first``, whose row had no phasing condition, and the plan's cycle-0 branch would set the flag, which could then reach event 0.
      - serious under that reading
      - ``missing_first`` counts only once the counter is phased, as the RTL already did, and every word without ``trk_first`` before phasing is ``valid_outside`` and flags nothing. The flag loads the ``missing_first`` increment of cycle 0, which is 0 on the phasing word, and is set by other errors only while phased.
-     - ``damaged`` (stray words before phasing, one at a free-running window boundary, event 0 unflagged)
+     - ``protocol`` (stray words before phasing, one at a free-running window boundary, event 0 unflagged)
    * - E1-2
      - ``rst_n`` falls during an event's burst of jet words. The reset takes effect three cycles later, so some words of the event are on the pins, with their flag, although the note said that events in flight at the reset are never sent.
      - minor
