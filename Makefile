@@ -268,7 +268,7 @@ $(ECO1_STAMPS)/edit.in: eco1-synth FORCE
 $(ECO1_STAMPS)/route.in: $(ECO1_STAMPS)/edit.in FORCE
 	$(call stamp,$(STAGE_TCL) flow/eco1.tcl $(ECO1_STAMPS)/edit.in)
 $(ECO1_STAMPS)/final_image.in: $(ECO1_STAMPS)/route.in FORCE
-	$(call stamp,flow/setup.tcl flow/layout_image.tcl $(ECO1_STAMPS)/route.in)
+	$(call stamp,flow/setup.tcl flow/eco1_image.tcl $(ECO1_STAMPS)/route.in)
 
 eco1-edit: $(ECO1)/13_eco1_edit.odb
 $(ECO1)/13_eco1_edit.odb: $(ECO1_STAMPS)/edit.in | $(BUILD)/final/tjb.odb
@@ -292,35 +292,48 @@ orfs-gds:
 
 eco1-image: $(ECO1)/final/tjb.png
 $(ECO1)/final/tjb.png $(ECO1)/final/tjb_small.png &: $(ECO1_STAMPS)/final_image.in | $(ECO1)/final/tjb.odb
-	TJB_IMAGE=final TJB_BUILD=$(CURDIR)/$(ECO1) $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(ECO1)/logs/15_eco1_image.log
+	TJB_ECO_BUILD=$(CURDIR)/$(ECO1) $(OPENROAD) flow/eco1_image.tcl 2>&1 | tee $(ECO1)/logs/15_eco1_image.log
 
 # ==============================================================================
 # HAND-OFF VIEWS
 # ==============================================================================
-# Abstract, netlist and constraints, with a timing view and SPEF for each corner, from
-# the final database, and shift-mode timing views at SS and FF. Every view has an
-# OpenROAD session of its own, and the last session reads all views back. A shift
-# session reads the SPEF of its corner's functional session.
+# Abstract, netlist, a timing view and SPEF for each corner, shift-mode timing views at
+# every corner and the hand-off SDC of each mode, from the final database of
+# VIEWS_BUILD. Every view has an OpenROAD session of its own, and the last session
+# reads all views back. A shift session reads the SPEF of its corner's functional
+# session. VIEWS_CONSTANT_JET_BITS lists the jet_data bits that the database ties to
+# a constant, which have no arc.
 
-VIEWS := $(BUILD)/views
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_DATABASE_STAMP ?= $(STAMPS)/final.in
+VIEWS_CONSTANT_JET_BITS ?= $(shell seq 52 63)
+VIEWS := $(VIEWS_BUILD)/views
+VIEW_LOGS := $(VIEWS_BUILD)/logs
 VIEW_CORNERS := ss tt ff
-SHIFT_VIEW_CORNERS := ss ff
-VIEW_OPENROAD := openroad -no_init -threads 2 -exit
+SHIFT_VIEW_CORNERS := ss tt ff
+VIEW_OPENROAD := TJB_BUILD=$(CURDIR)/$(VIEWS_BUILD) openroad -no_init -threads 2 -exit
 
-$(STAMPS)/views.in: $(STAMPS)/final.in FORCE
-	$(call stamp,flow/checks.tcl flow/views.tcl flow/views_corner.tcl $(SDC_FILES) $(STAMPS)/final.in)
+$(VIEWS_BUILD)/stamps/views.in: $(VIEWS_DATABASE_STAMP) FORCE
+	@mkdir -p $(@D)
+	$(call stamp,flow/checks.tcl flow/views.tcl flow/views_corner.tcl $(SDC_FILES) $(VIEWS_DATABASE_STAMP),constant jet bits $(VIEWS_CONSTANT_JET_BITS))
 
-.PHONY: views
+.PHONY: views views-eco1
 views: $(VIEWS)/tjb.lef
-$(VIEWS)/tjb.lef: $(STAMPS)/views.in | $(BUILD)/final/tjb.odb
-	@mkdir -p $(VIEWS)
+$(VIEWS)/tjb.lef: $(VIEWS_BUILD)/stamps/views.in | $(VIEWS_BUILD)/final/tjb.odb
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	for corner in $(VIEW_CORNERS); do \
-		TJB_CORNER=$$corner TJB_MODE=func $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_$$corner.log || exit 1; \
+		TJB_CORNER=$$corner TJB_MODE=func $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEW_LOGS)/14_views_$$corner.log || exit 1; \
 	done
 	for corner in $(SHIFT_VIEW_CORNERS); do \
-		TJB_CORNER=$$corner TJB_MODE=shift $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(LOGS)/14_views_shift_$$corner.log || exit 1; \
+		TJB_CORNER=$$corner TJB_MODE=shift $(VIEW_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEW_LOGS)/14_views_shift_$$corner.log || exit 1; \
 	done
-	$(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log
+	TJB_CONSTANT_JET_BITS="$(VIEWS_CONSTANT_JET_BITS)" $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_LOGS)/14_views.log
+
+# Release 1.1 drives jet_data[52] from a register. Its views are timed with the
+# release's flow objects (TJB_VARS), which the ECO leaves as they are.
+views-eco1:
+	$(MAKE) --no-print-directory views VIEWS_BUILD=$(ECO1) VIEWS_DATABASE_STAMP=$(ECO1_STAMPS)/route.in \
+		"VIEWS_CONSTANT_JET_BITS=$(shell seq 53 63)"
 
 # ==============================================================================
 # OWN CHECKS

@@ -161,3 +161,21 @@ Weaknesses
 * Events whose set depends on the timing of a ring reset or a ``CTRL`` write against a transfer are checked against two results, which is weaker than one. Of this kind are 16 of the 43 events in ``reset_ring`` and one in ``set_switch``. ``reset_core`` and ``reset_both`` have none, and the generator stops if an event of ``reset_core`` could take two sets.
 * The verdict on mutant 30 of the default draw rests on the loader's slot order at 22 lanes, where every group gives lane 8 its own edge or invalid slot after any query slot that covers it. The probe ran at 22 lanes only.
 * The verdict on mutant 14 of the default draw assumes that the neighbour-list macro keeps its read data while it is not read, as the behavioural model in ``models/`` does. A macro that changes its output between reads would make that mutant visible, and the bench would then need a case for it.
+
+Release 1.1 (ECO 1)
+-------------------
+
+ECO 1 adds the damaged-event flag in bit 52 of the jet words (interface note, Protocol errors). The release-1.0 bench, model and generator stay as they are. The patches ``eco/eco1/20_model.patch``, ``30_tests.patch`` and ``40_tb.patch`` change the copy of the tree that ``make eco1-src`` builds, and the copy's cases are generated there.
+
+* The model holds the frame, the protocol rules, the error counters and the flag of every window in one class, and sets bit 52 in all eight words of a flagged event, empty-jet words included. The generator takes its framing from that class.
+* The ``protocol`` run gains the flag cases after a core reset at window 18, so the bench keeps its twelve runs: 24,152 cycles and 33 bursts (23 events). The cases are each of the five counters alone in an event, two and more errors in one event, ``first_off_frame`` with and without an open event, a first word one cycle late and one cycle early, words after ``trk_last`` (one at cycle 503), ``missing_first`` on an empty window, ``missing_last`` at cycle 503 with an error in cycle 0 of the next window, words without ``trk_first`` before phasing (one at a free-running window boundary, no flag), a flagged event with ``jet_enable`` at 0, an error in the cycle before a core reset with flagged events in flight (never sent, the next events unflagged), and thirteen events in a row whose flags differ at shifts of one, two and three windows, so the four events in flight carry different flags.
+* The bench reads the cases of ``+cases=DIR`` (default ``tests/cases``) and fails on a non-zero ``jet_data`` outside a burst, which the interface note now states. The workload run has no protocol error, so its events are unflagged.
+* ``tests/test_model.py`` has 15 tests of the flag rule.
+
+Results on the patched copy (Verilator, each run from the project's root with the copy's cases): all twelve runs pass on the patched RTL. On the release-1.0 RTL only ``protocol`` fails, with 16 errors, each in bit 52 alone. With the model's flag left off for ``missing_last``, or set for ``valid_outside`` before phasing, or left out of the empty-jet words, ``protocol`` fails. An RTL that sets bit 52 from ``damaged_w3_q`` without ``send`` fails ``protocol`` on the new check outside bursts.
+
+Not covered:
+
+* A core reset that takes effect inside a burst of jet words (review finding E1-2). The interface note gives the outcome, and no run has the case, because the bench treats a cut burst as an error.
+* The sign-off's mutants on the patched RTL (default draw, on the copy of ECO 1's tree) caught 27 of 30 and 19 of 20 control mutants, and the four survivors are the release's default survivors 14, 21, 30 and 101 (table above), one line lower in ``tjb_ingest.v`` for mutant 21. No mutant of the new logic was drawn.
+* Two mutants of the flag logic can't be seen at the ports: ``damaged_w2_q`` left out of the reset, and the ``valid_outside`` term without its phasing condition. In both the stale or wrong value is overwritten at window cycle 0 or at the phasing word before any event that carries it is sent.

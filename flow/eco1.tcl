@@ -225,18 +225,6 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
     exit
 }
 
-# START: RELEASE 1.0'S FINAL DATABASE
-# The release's extraction of its routed block gives the parasitics of every net that
-# the ECO leaves alone
-open_database $build/final/tjb.odb
-set ::clock_tree_built 1
-read_constraints constraints/tjb_func.sdc
-set_propagated_clock [all_clocks]
-source $::env(SET_RC_TCL)
-set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-file mkdir $eco/logs $eco/reports $eco/final $::env(TJB_ECO1_RESULTS)
-
 proc read_parasitics {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
@@ -289,7 +277,6 @@ proc location {inst} {
 # The edited database is routed in a process of its own, whose peak (about 30 GB) then
 # comes alone, and the routed block is extracted and timed here
 if {$::env(TJB_ECO1_STAGE) eq "route"} {
-    define_process_corner -ext_model_index 0 X
     # DETAILED ROUTING, in a process of its own
     set routed_odb $eco/14_eco1_routed.odb
     file delete -force $routed_odb
@@ -314,12 +301,10 @@ if {$::env(TJB_ECO1_STAGE) eq "route"} {
     set ::clock_tree_built 1
     read_constraints constraints/tjb_func.sdc
     set_propagated_clock [all_clocks]
-    set eco_nets [split [string trim [read [open $eco/14_eco1_changed_nets.txt]]] "\n"]
     extract_apart $routed_odb 14_eco1
     report_slack "ECO 1, routed and extracted"
     report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
     report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_nets $eco_nets]] -format full_clock_expanded -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 
     # FINAL DATABASE, NETLIST AND DEF of the ECO, from the routed database. The DEF goes
@@ -330,26 +315,24 @@ if {$::env(TJB_ECO1_STAGE) eq "route"} {
     exit
 }
 
+# START: RELEASE 1.0'S FINAL DATABASE
+# The release's extraction of its routed block gives the parasitics of every net that
+# the ECO leaves alone
+open_database $build/final/tjb.odb
+set ::clock_tree_built 1
+read_constraints constraints/tjb_func.sdc
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+file mkdir $eco/logs $eco/reports $eco/final $::env(TJB_ECO1_RESULTS)
+
 if {[info exists ::env(TJB_RELEASE_SPEF)]} {
     read_parasitics $::env(TJB_RELEASE_SPEF)
 } else {
     extract_apart $build/final/tjb.odb 13_release
 }
 report_slack "release 1.0"
-
-# Clock arrivals of the port registers before the ECO
-proc clock_arrivals {pins} {
-    set arrivals {}
-    foreach pin $pins {
-        set values {}
-        foreach corner {slow fast} {
-            set path [lindex [find_timing_paths -to $pin -scenes $corner -path_delay max] 0]
-            lappend values [expr {$path eq "" ? "none" : [format %.1f [expr {[get_property $path arrival] * 1e12}]]}]
-        }
-        dict set arrivals [get_full_name $pin] $values
-    }
-    return $arrivals
-}
 
 set cells_before [cell_state]
 set pins_before [net_pins]
@@ -359,8 +342,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# Fill is taken out for legalization, and put back afterwards wherever the new cells
-# left it room, under its old names
+# Fill is taken out for legalization and placed again afterwards (FILL below)
 set fillers {}
 foreach inst [$block getInsts] {
     if {[string match {FILLER*} [[$inst getMaster] getName]]} {
@@ -666,7 +648,6 @@ foreach name $eco_cells {
 }
 estimate_new_nets [changed_nets $cells_before $pins_before]
 report_slack "ECO logic, new nets estimated"
-report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_nets $eco_nets]] -format full_clock_expanded -digits 1
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
