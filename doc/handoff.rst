@@ -25,9 +25,9 @@ Views
    * - ``tjb_ff.lib``
      - functional timing view, library ``tjb_ff``
      - FF, 0.77 V, 0 C
-   * - ``tjb_shift_ss.lib``, ``tjb_shift_ff.lib``
-     - shift-mode timing views, libraries ``tjb_shift_ss`` and ``tjb_shift_ff``
-     - SS and FF
+   * - ``tjb_shift_ss.lib``, ``tjb_shift_tt.lib``, ``tjb_shift_ff.lib``
+     - shift-mode timing views, libraries ``tjb_shift_ss``, ``tjb_shift_tt`` and ``tjb_shift_ff``
+     - one for each corner
    * - ``tjb_ss.spef``, ``tjb_tt.spef``, ``tjb_ff.spef``
      - extracted parasitics of the routed signal nets
      - one for each corner
@@ -37,6 +37,11 @@ Views
    * - ``tjb.sdc``
      - functional constraints without port drivers, written flat by the timer
      - written at SS
+   * - ``tjb_shift.sdc``
+     - shift-mode constraints without port drivers, written flat by the timer, with ``scan_en`` held at the pins of its buffer tree and the clock-gate exceptions of the shift views
+     - written at SS
+
+Release 1.1 (ECO 1) has the same set of views, which ``make views-eco1`` writes from its own final database (``build/eco1/final/tjb.odb``) into ``build/eco1/views/``.
 
 How the views are made
 ----------------------
@@ -45,8 +50,8 @@ How the views are made
 * The three functional sessions run first. Each extracts the final database with the platform's ``rcx_patterns.rules`` and writes its SPEF, and each shift session reads the SPEF of its corner. The platform has one extraction model, so the three SPEF files differ only in their date line.
 * The views are written from run-time copies of the mode's SDC files in ``build/flow/views/constraints/``, with every ``set_driving_cell`` line left out, because ``write_timing_model`` counts the clock port's driving cell into every arc. It also sets aside port delays, port loads and derates, so the views hold the block's own delays without OCV. The session adds the semicolon after the cell area that ``write_timing_model`` leaves out, and marks the file as generated in a comment on its first line.
 * With SE at 1 the kit's clock gate keeps only its falling arc from CLK to GCLK, and the timer would stop the rising clock at every clock gate. The shift sessions therefore hold ``scan_en`` at 1 on every pin of its buffer tree except the clock-gate SE pins, which stay free with their checks off. On the database of run 15 this held 16,060 pins at 1 and 2 at 0, and freed 218 SE pins.
-* The SS functional session writes ``tjb.sdc``, which covers the functional mode only.
-* The last session writes the abstract and the netlist, reads every view back and fails the target on any fault. It holds the abstract to the database (size, pins, directions, supply pins on M9 only, the L obstructed on M1 to M9 and nothing in the notch), and checks every port's direction, arcs and clock in each of the five timing views against the interface. It also checks the corner order of the figures, requires both clocks at 5 ns in the shift sessions, counts the SPEF nets and netlist instances against the database, and reads ``tjb.sdc`` with ``tjb_ss.spef`` back, which must give the SS session's slack again. Every timing view must read in OpenSTA without a warning and in Yosys with the cell and all its ports. The summary is written to ``build/flow/reports/views.txt``.
+* The SS functional session writes ``tjb.sdc`` and the SS shift session writes ``tjb_shift.sdc``.
+* The last session writes the abstract and the netlist, reads every view back and fails the target on any fault. It holds the abstract to the database (size, pins, directions, supply pins on M9 only, the L obstructed on M1 to M9 and nothing in the notch), and checks every port's direction, arcs and clock in each of the six timing views against the interface. It also checks the corner order of the figures, requires both clocks at 5 ns in the shift sessions, counts the SPEF nets and netlist instances against the database, and reads ``tjb.sdc`` and ``tjb_shift.sdc`` back with ``tjb_ss.spef``, each of which must give the slack of its mode's SS session again. Every timing view must read in OpenSTA without a warning and in Yosys with the cell and all its ports. The summary is written to ``build/flow/reports/views.txt``.
 * The target reruns when its scripts, the SDC files or the final stage's inputs change. The sessions run one after another on two threads each. In run 15 ``make views`` took 7 minutes 48 seconds beside the sign-off run. On run 13's database each session took 55 to 93 s and at most 1.8 GB.
 
 The read-back passed on the database of run 15 with 255 ports, 88,024 instances and 87,599 nets, and ``tjb.sdc`` with ``tjb_ss.spef`` gave the SS session's slack again (+12.4 ps setup, +25.7 ps hold).
@@ -372,7 +377,7 @@ Not covered
 * The views carry no OCV, because ``write_timing_model`` sets the derates aside. ``tjb.sdc`` keeps the block's 5% derate and the 10% on the memories for flat timing with the netlist and SPEF, and the top applies its own derates to the views.
 * The extraction has one RC model, so every corner uses nominal wires and the three SPEF files hold the same values.
 * The memories have typical timing views only, used at every corner. Every figure whose path touches a memory, the functional reset arcs among them, is an estimate.
-* There is no shift view at TT and no shift-mode SDC. In the shift views the clock-gate SE pins have their checks off.
+* In the shift views and ``tjb_shift.sdc`` the clock-gate SE pins have their checks off.
 * The views carry no power data.
 * The abstract carries no antenna data, since the kit states no antenna rules.
 * The GDS holds the five memories as empty cells, because the kit's fake memory macros have no layout (``GDS_ALLOW_EMPTY`` in ``flow/config.mk``).

@@ -574,10 +574,14 @@ foreach name $eco_registers {
 }
 set lengths {}
 set stream [open $eco/scan_chains.tsv w]
-puts $stream "chain\tclock\tflops"
+puts $stream "chain\tposition\tinstance\tclock"
 dict for {chain flops} $chains {
     lappend lengths [llength $flops]
-    puts $stream "$chain\t[expr {$chain == 7 ? "ring_clk" : "clk"}]\t[llength $flops]"
+    set position 0
+    foreach flop $flops {
+        puts $stream "$chain\t$position\t[$flop getName]\t[expr {$chain == 7 ? "ring_clk" : "clk"}]"
+        incr position
+    }
 }
 close $stream
 puts "ECO1: chain lengths after: $lengths"

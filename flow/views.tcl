@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] checks.tcl]
 set build $::env(TJB_BUILD)
 set views $build/views
 set corners {ss tt ff}
-set shift_corners {ss ff}
+set shift_corners {ss tt ff}
 
 # LIBRARIES AND DATABASE
 # The slow corner's, to read the hand-off SDC and SPEF back on the final database
@@ -205,9 +205,20 @@ proc arc_value {view pin type load} {
     return [tcl::mathfunc::max {*}$found]
 }
 
+# Jet bits that the database ties to a constant, as the Makefile lists them for it
+if {![info exists ::env(TJB_CONSTANT_JET_BITS)]} {
+    error "TJB_CONSTANT_JET_BITS must list the jet_data bits that are constant in this database"
+}
+set constant_bits $::env(TJB_CONSTANT_JET_BITS)
+foreach bit $constant_bits {
+    if {![dict exists $ports "jet_data\[$bit\]"]} {
+        error "TJB_CONSTANT_JET_BITS names jet_data\[$bit\], which is no port of the block"
+    }
+}
+
 # Expected clock and arcs at each port in both modes, first match. Every data port is
 # registered at its pin. The resets have no hold check (asynchronous assertion), scan_en
-# is held by case analysis in each mode, and jet_data[63:52] are reserved and tied to zero.
+# is held by case analysis in each mode, and the constant jet_data bits have no arc.
 set port_rules {
     clk                 {}       {min_clock_tree_path max_clock_tree_path}
     ring_clk            {}       {min_clock_tree_path max_clock_tree_path}
@@ -223,10 +234,11 @@ set port_rules {
     trk_*               clk      {hold_rising setup_rising}
     ring_in_*           ring_clk {hold_rising setup_rising}
     ring_out_*          ring_clk {rising_edge}
-    {jet_data\[5[2-9]\]} {}      {}
-    {jet_data\[6[0-3]\]} {}      {}
-    jet_*               clk      {rising_edge}
 }
+foreach bit $constant_bits {
+    lappend port_rules [format {jet_data\[%d\]} $bit] {} {}
+}
+lappend port_rules jet_* clk {rising_edge}
 # The locked port load
 set port_load 5.0
 set port_figures {
@@ -288,6 +300,36 @@ foreach library $timing_views {
         }
         if {$name in {clk ring_clk} && ![dict get $pins $name clock]} {
             fault "pin $name is no clock in $library.lib"
+        }
+    }
+
+    # Every jet_data bit that is not constant must be timed from clk in each
+    # functional view, since the bits that a register drives differ between releases
+    if {$library in [lmap corner $corners {string cat tjb_ $corner}]} {
+        set timed 0
+        set untimed {}
+        dict for {name bterm} $ports {
+            if {![regexp {^jet_data\[(\d+)\]$} $name -> bit] || $bit in $constant_bits} {
+                continue
+            }
+            set clocked 0
+            if {[dict exists $pins $name]} {
+                foreach arc [dict get $pins $name arcs] {
+                    if {[dict get $arc related] eq "clk" && [dict get $arc type] eq "rising_edge"} {
+                        set clocked 1
+                    }
+                }
+            }
+            if {$clocked} {
+                incr timed
+            } else {
+                lappend untimed $name
+            }
+        }
+        if {[llength $untimed]} {
+            fault "$library.lib has no clk arc at [join [lsort -dictionary $untimed] {, }]"
+        } else {
+            note "$library.lib: clk arc at $timed jet_data pins, constant bits {$constant_bits}"
         }
     }
     dict set figures $library voltage [dict get $view nom_voltage]
@@ -388,8 +430,8 @@ foreach type {rising_edge setup_rising hold_rising} {
 }
 
 # Shift views
-# Both clocks must have run at 5 ns in the shift sessions. The figures of the two
-# shift views follow the corner rules above, and the scan ports are listed for the
+# Both clocks must have run at 5 ns in the shift sessions. The figures of the shift
+# views follow the corner rules above, and the scan ports are listed for the
 # integration notes.
 foreach corner $shift_corners {
     set file $build/reports/views_shift_$corner.txt
@@ -423,19 +465,19 @@ foreach corner $shift_corners {
         }
     }
 }
-note [format "%-22s %10s %10s" "shift view figure" ss ff]
+note [format "%-22s %10s %10s %10s" "shift view figure" ss tt ff]
 foreach key $keys {
-    if {![dict exists $figures tjb_shift_ss $key] || ![dict exists $figures tjb_shift_ff $key]} {
-        fault "$key is not in both shift views"
+    if {![dict exists $figures tjb_shift_ss $key] || ![dict exists $figures tjb_shift_tt $key] || ![dict exists $figures tjb_shift_ff $key]} {
+        fault "$key is not in every shift view"
         continue
     }
     set values [lmap corner $shift_corners {dict get $figures tjb_shift_$corner $key}]
     if {![string match */* $key]} {
-        note [format "%-22s %10.2f %10.2f" $key {*}$values]
+        note [format "%-22s %10.2f %10.2f %10.2f" $key {*}$values]
     }
     set problem [corner_problem $key $values]
     if {$problem ne ""} {
-        fault [format "%s is %.2f at SS and %.2f at FF in shift mode, %s" $key {*}$values $problem]
+        fault [format "%s is %.2f at SS, %.2f at TT and %.2f at FF in shift mode, %s" $key {*}$values $problem]
     }
 }
 proc shift_figure {corner key} {
@@ -454,18 +496,21 @@ proc port_clock {name} {
     }
     return "-"
 }
-note [format "%-12s %-9s %9s %9s %9s %9s" "scan input" clock "SS setup" "SS hold" "FF setup" "FF hold"]
+note [format "%-12s %-9s %9s %9s %9s %9s %9s %9s" "scan input" clock \
+    "SS setup" "SS hold" "TT setup" "TT hold" "FF setup" "FF hold"]
 for {set index 0} {$index < 8} {incr index} {
     set name "scan_in\[$index\]"
-    note [format "%-12s %-9s %9s %9s %9s %9s" $name [port_clock $name] \
-        [shift_figure ss setup_rising/$name] [shift_figure ss hold_rising/$name] \
-        [shift_figure ff setup_rising/$name] [shift_figure ff hold_rising/$name]]
+    set values {}
+    foreach corner $shift_corners {
+        lappend values [shift_figure $corner setup_rising/$name] [shift_figure $corner hold_rising/$name]
+    }
+    note [format "%-12s %-9s %9s %9s %9s %9s %9s %9s" $name [port_clock $name] {*}$values]
 }
-note [format "%-12s %-9s %9s %9s" "scan output" clock "SS c-to-q" "FF c-to-q"]
+note [format "%-12s %-9s %9s %9s %9s" "scan output" clock "SS c-to-q" "TT c-to-q" "FF c-to-q"]
 for {set index 0} {$index < 8} {incr index} {
     set name "scan_out\[$index\]"
-    note [format "%-12s %-9s %9s %9s" $name [port_clock $name] \
-        [shift_figure ss rising_edge/$name] [shift_figure ff rising_edge/$name]]
+    note [format "%-12s %-9s %9s %9s %9s" $name [port_clock $name] \
+        {*}[lmap corner $shift_corners {shift_figure $corner rising_edge/$name}]]
 }
 
 # Parasitics
@@ -526,28 +571,43 @@ if {[lsort $netlist_ports] ne $bus_names} {
 }
 
 # Constraints
-# The hand-off SDC and the slow SPEF must give the slow session's slack again
-set source [open $views/tjb.sdc]
-set text [read $source]
-close $source
-if {[regexp -line {^\s*set_driving_cell} $text]} {
-    fault "tjb.sdc sets a driving cell"
-}
-read_spef -corner ss $views/tjb_ss.spef
-if {[catch {read_constraints $views/tjb.sdc} message]} {
-    fault $message
-} else {
-    set source [open $build/reports/views_ss.txt]
+# Each hand-off SDC with the slow SPEF must give the slack of its mode's slow session
+# again. The timer is cleared before each file, so that the two modes never mix.
+foreach {file suffix title} {tjb.sdc ss "hand-off SDC" tjb_shift.sdc shift_ss "hand-off shift SDC"} {
+    if {[catch {open $views/$file} source]} {
+        fault "$file cannot be read"
+        continue
+    }
+    set text [read $source]
+    close $source
+    if {[regexp -line {^\s*set_driving_cell} $text]} {
+        fault "$file sets a driving cell"
+    }
+    if {[catch {open $build/reports/views_$suffix.txt} source]} {
+        fault "the session of $file left no report"
+        continue
+    }
     set session [read $source]
     close $source
+    sta::clear_sta
+    read_spef -corner ss $views/tjb_ss.spef
+    if {[catch {read_constraints $views/$file} message]} {
+        fault $message
+        continue
+    }
     set again [dict create \
         setup_wns [sta::worst_slack -scene ss -max] setup_tns [sta::total_negative_slack -scene ss -max] \
         hold_wns [sta::worst_slack -scene ss -min] hold_tns [sta::total_negative_slack -scene ss -min]]
-    note [format "hand-off SDC and SPEF, ss corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-        {*}[dict values $again]]
+    note [format "%s and SPEF, ss corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+        $title {*}[dict values $again]]
+    foreach clock [all_clocks] {
+        dict set again [get_name $clock]_period [get_property $clock period]
+    }
     dict for {key value} $again {
-        if {abs($value - [dict get $session $key]) > 0.05} {
-            fault [format "%s is %.2f ps from the hand-off SDC and %.2f ps in the slow session" $key $value [dict get $session $key]]
+        if {![dict exists $session $key]} {
+            fault "$key is missing from the report of the session of $file"
+        } elseif {abs($value - [dict get $session $key]) > 0.05} {
+            fault [format "%s is %.2f from %s and %.2f in its session" $key $value $file [dict get $session $key]]
         }
     }
 }

@@ -10,9 +10,6 @@ if {[info exists ::env(TJB_MODE)]} {
 if {$mode ni {func shift}} {
     error "TJB_MODE must be func or shift, not '$mode'"
 }
-if {$mode eq "shift" && $corner ni {ss ff}} {
-    error "shift mode has views at ss and ff only, not '$corner'"
-}
 set suffix [expr {$mode eq "func" ? $corner : "shift_$corner"}]
 
 # LIBRARIES
@@ -141,9 +138,10 @@ close $output
 report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
 
 # HAND-OFF CONSTRAINTS
-# Written at the slow corner, where the reference register of the port budgets is chosen
-if {$mode eq "func" && $corner eq "ss"} {
-    write_sdc -no_timestamp $views/tjb.sdc
+# Written at the slow corner, where the reference register of the port budgets is
+# chosen. The shift file keeps the session's scan_en pins and clock-gate exceptions.
+if {$corner eq "ss"} {
+    write_sdc -no_timestamp [expr {$mode eq "func" ? "$views/tjb.sdc" : "$views/tjb_shift.sdc"}]
 }
 
 # TIMING VIEW
