@@ -180,39 +180,50 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
 
     # One pass that routes the nets without wires over every tile, then repair passes
     # in tiles with markers only. Every pass keeps tile edges on multiples of 7 gcells
-    # from the origin, with larger tiles so that a marker on a small tile's edge lies
-    # inside a large one. The costs follow the router's own schedule (shape cost 8,
-    # marker cost 32). Arguments: size, offset, maze iterations, DRC cost, marker
-    # cost, fixed-shape cost, marker decay, ripup mode (0 DRC, 3 incremental), follow
-    # guides.
+    # from the origin. Tiles of 7, 14, 21, 28 and 35 gcells take turns, so that a marker
+    # on one size's edge lies inside another's; only lines at multiples of 420 gcells,
+    # beyond the die, are edges of them all. The costs follow the router's own schedule
+    # (shape cost 8, marker cost 32), and every third pass also rips up the nets near
+    # the markers, as the router's own schedule does to leave a stuck state. Run 16's
+    # first attempt, with ripups of marked nets only and sizes up to 28, stalled near
+    # 125 markers. Arguments: size, offset, maze iterations, DRC cost, marker cost,
+    # fixed-shape cost, marker decay, ripup mode (0 markers, 2 near markers, 3 nets
+    # without wires), follow guides.
     set start [clock seconds]
     detailed_route -single_step_dr -output_drc $eco/reports/14_eco1_drc.rpt -verbose 1
     drt::step_dr 7 0 3 8 0 8 0.95 3 1
-    set passes {
-        {7 0 8 8 32 16 0.95 0 0}
-        {14 0 8 8 32 16 0.95 0 0}
-        {21 0 8 8 32 16 0.95 0 0}
-        {7 0 8 16 32 24 0.95 0 0}
-        {14 0 8 16 32 24 0.95 0 0}
-        {21 0 8 16 32 32 0.95 0 0}
-        {7 0 16 32 64 80 0.95 0 0}
-        {14 0 16 32 64 80 0.95 0 0}
-        {21 0 16 64 128 400 0.99 0 0}
-        {28 0 32 64 128 400 0.99 0 0}
-        {7 0 32 128 256 800 0.999 0 0}
-        {14 0 32 128 256 800 0.999 0 0}
+    set passes {}
+    set sizes {7 14 21 28 35}
+    set costs {
+        {8 16 8 32 16 0.95}
+        {8 16 16 32 24 0.95}
+        {16 16 32 64 80 0.95}
+        {16 32 64 128 400 0.99}
+        {32 64 128 256 800 0.999}
+    }
+    set index 0
+    foreach cost $costs {
+        lassign $cost maze_first maze_last drc marker fixed decay
+        foreach size $sizes {
+            set mode [expr {$index % 3 == 2 ? 2 : 0}]
+            set maze [expr {$mode == 2 ? $maze_last : $maze_first}]
+            lappend passes [list $size 0 $maze $drc $marker $fixed $decay $mode 0]
+            incr index
+        }
     }
     foreach pass $passes {
         if {[detailed_route_num_drvs] == 0} {
             break
         }
         drt::step_dr {*}$pass
-        puts "ECO1 route pass $pass: [detailed_route_num_drvs] violations"
+        puts "ECO1 route pass $pass: [detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
     }
     drt::step_end
     set markers [detailed_route_num_drvs]
     puts "ECO1 detailed route: $markers violations after the last pass, [expr {[clock seconds] - $start}] s"
     if {$markers > 0} {
+        # kept for diagnosis: the routed block with its markers
+        write_db $eco/14_eco1_route_unfinished.odb
         error "the ECO's detailed route left $markers violations (see $eco/reports/14_eco1_drc.rpt)"
     }
     if {![design_is_routed]} {

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``). Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router 0, sign-off routing 0, DRC deck 0 (258 rules, 52 of 260 windows)
      - 13,889
      - 15_clean_rebuild.rst
+   * - 16
+     - 22
+     - ECO 1 on run 15's database: edit stage (67 cells added, none moved, equivalence with the patched RTL proved), incremental route attempt 1 (591 nets routed over every tile without DRT-1231, repair stalled), function checks on the patched copy
+     - +12.4 on the edited database's estimate
+     - 0
+     - 23.3 / 3.6 (SS / FF, edited database's estimate)
+     -
+     - router: 5,277 markers after the first pass, about 110 after ten repair passes
+     - 13,889 (release 1.0) and the ECO's 67 cells
+     - 16_eco1.rst

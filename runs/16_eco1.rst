@@ -1,0 +1,70 @@
+Run 16: ECO 1, the damaged-event flag
+=====================================
+
+Run 16 made ECO 1 (specification, section ECO 1: damaged-event flag) on release 1.0's final database, as run 15 rebuilt it, in run 15's clone brought to the ECO's commit. Make took every release-1.0 stage as current by its content hashes and ran only the ECO's stages. Every OpenROAD run used eight threads, apart from the edit stage (four).
+
+Edit stage
+----------
+
+``make eco1-edit`` patched a copy of the tree, synthesized it with the flow's settings (75,925 cells), read the new logic off the two netlists and put it into the database (4 minutes)::
+
+    eco1_patch: new registers ['u_frame.damaged_w1_q$_SDFFE_PP0P_', 'u_frame.damaged_w2_q$_SDFFE_PP0P_',
+      'u_frame.damaged_w3_q$_SDFFE_PP0P_', 'u_ingest.damaged$_SDFFE_PP0P_', 'u_jet_sort.data_q[52]$_DFF_P_']
+    eco1_patch: 58 gates copied, outputs ['jet_data[52]'], leaves {'register or macro': 18}
+    ECO1: jet_data[52] driven by _129843_ from eco1_net115
+    ECO1: removed 1 cells: _129843__5771
+    ECO1: chain lengths before: 2240 2241 2241 2240 2241 2243 2241 370
+    ECO1: chain lengths after: 2241 2241 2241 2242 2243 2243 2241 370
+    ECO logic, new nets estimated, fast corner: setup WNS 325.2 ps, TNS 0.0 ps, hold WNS -19.2 ps, TNS -23.0 ps
+    ECO1: hold buffer in front of u_jet_sort.g_slot[1].jet_word[33]$_SDFFE_PP0P_/SI
+    ECO1: hold buffer in front of u_jet_sort.data_q[52]$_DFF_P_/SI
+    ECO1: hold buffer in front of u_aggregate.gen_node[16].node_h[1]$_DFF_P_/SI
+    ECO1: hold buffer in front of u_jet_sort.g_slot[1].jet_word[33]$_SDFFE_PP0P_/SI
+    ECO logic, repaired, fast corner: setup WNS 325.2 ps, TNS 0.0 ps, hold WNS 3.6 ps, TNS 0.0 ps
+    ECO1: 220927 fill cells in release 1.0, 220591 of them unchanged, 92 new or changed
+    ECO1: 67 cells added (fill aside), 1 removed; 95 nets changed, 28 of them lost their wires
+
+The copied cones repeat the window-counter decodes, and the synthesis buffers in them were passed through, so the ECO adds 58 gates, the five scan flops and four hold buffers. The hold misses were on the scan hops next to the new flops. No cell of release 1.0 moved, and the sign-off's ``frozen`` check, run on the edited database, found no placement change but the removed tie cell. Its ``equiv`` check found the edited netlist equal to the patched RTL's synthesis before any routing.
+
+Route
+-----
+
+DRT-1231 stops a route of the loaded block wherever a routing tile's edge falls between a pin's M2 wire joint and its access points (run 14). The route stage therefore runs the router one pass at a time: a first pass that routes only the nets without wires over tiles of 7 gcells from the grid's origin, then repair passes on tiles of 7, 14, 21 and 28 gcells from the same origin, whose edges all lie on that first grid. Before the route, the nets with a joint on those edges lose their wires::
+
+    ECO1: 669 pin joints on tile edges, on 496 nets, which lose their wires
+    ECO1: 591 nets to route
+    [INFO DRT-0199]   Number of violations = 5277.
+    [INFO DRT-0267] cpu time = 03:02:27, elapsed time = 00:23:49, memory = 26705.88 (MB), peak = 29059.73 (MB)
+    ECO1 route pass 7 0 8 8 32 16 0.95 0 0: 1428 violations
+
+The first pass got through every tile with no DRT-1231.
+
+The repair passes, each on tiles with markers only, brought the markers down and then stalled::
+
+    ECO1 route pass 7 0 8 8 32 16 0.95 0 0: 1428 violations
+    ECO1 route pass 14 0 8 8 32 16 0.95 0 0: 573 violations
+    ECO1 route pass 21 0 8 8 32 16 0.95 0 0: 246 violations
+    ECO1 route pass 7 0 8 16 32 24 0.95 0 0: 128 violations
+    ECO1 route pass 14 0 8 16 32 24 0.95 0 0: 127 violations
+    ECO1 route pass 21 0 8 16 32 32 0.95 0 0: 124 violations
+    ECO1 route pass 7 0 16 32 64 80 0.95 0 0: 107 violations
+    ECO1 route pass 14 0 16 32 64 80 0.95 0 0: 113 violations
+
+A pass over the block's marker tiles took 27 minutes at 5,277 markers, 15 at 1,428 and 6 to 13 at about 120, on 28 to 31 GB. The repair passes rip up only the nets with markers, never the nets near them, and the markers that stayed were not cleared by tiles of 7, 14 or 21 gcells. The run's last four passes were still going when this record was written, and the route stage stops with an error when markers remain, so attempt 1 has left no routed database. It counts as the first failed attempt at an incremental route. Attempt 2, committed with this record but not yet run, adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells, beyond the die, are edges of every size), rips up the nets near the markers in every third pass as the router's own schedule does, runs up to 25 passes and keeps the block with its markers for diagnosis if it still fails.
+
+Function checks
+---------------
+
+On the patched copy (``signoff run signoff/tjb_eco1.toml --only lock,design,bench,coverage,mutants -j 3``) every check passed: design 14 of 14, bench 16 of 16 (twelve runs, the flag cases in ``protocol``, latency 1,775 cycles, interval 504), coverage 3 of 3, mutants 27 of 30 and 19 of 20 with the release's four survivors. On the edited database before routing, ``--only equiv,structure,frozen,crossings`` passed equiv (6 of 6), structure (11 constant outputs listed, bits 63 to 53) and crossings. Frozen then failed on the five new registers as clock-tree sinks and on an unused except pattern for fill cells; the configuration now lists the five registers and the tie cell, and its fill pattern was dropped, since the check does not count fill.
+
+A trial of ``make ci`` in a fresh clone of commit 773ae09 with an empty HOME (four flow threads, two sign-off jobs for each function step, beside run 15's clone's detailed route) passed 7 of 7 steps in 23 minutes 40 seconds, the ECO's function checks included.
+
+DRC windows
+-----------
+
+The sign-off's DRC deck draws 52 of the die's 260 windows, weighted toward windows with layout, and the same seed draws the same windows again. Windows are the die cut into 20 x 13 (9.828 x 9.471 um). Each draw's window files were read and the run stopped before the deck, for seeds 0 to 160 on release 1.0's GDS. Twelve seeds (0, 77, 20, 21, 18, 101, 148, 131, 66, 94, 116 and 139) draw all 233 windows that any seed drew. Windows (14,11) and (14,12), on the notch's edge, were never drawn, and neither can any of the 25 windows inside the notch be told apart, since their files hold only a tap cell borrowed from outside. The deck has not been run on those seeds yet, and the draw on the ECO's GDS has to be read again, because the draw follows the layout.
+
+Not run
+-------
+
+The ECO's route did not finish, so nothing that needs its routed database ran: the sign-off run of ``signoff/tjb_eco1.toml`` and its ``--release`` run, the own checks on the ECO, ``make views-eco1``, the DRC seeds, and the clean rebuild of both releases in one ``make signoff``. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route.

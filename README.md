@@ -30,6 +30,18 @@ The GDS and the views are not committed. `make signoff` rebuilds the GDS and sig
 
 On run 15's final database `signoff run signoff/tjb.toml --release` gave **SIGNOFF PASS** (28 passed, the recorded figures held against `runs/signoff.csv`; `runs/15_release_excerpt.txt`). To rebuild release 1.0, clone the repository, link `build/` to a cache folder if wanted, and run `make signoff`, then `make views`.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds a damaged-event flag: bit 52 of every jet word of an event, its empty-jet words included, is 1 when a protocol error was counted in the event's window. The error counters on the ring count over a whole run, so without the flag the jet sorter can't tell an event that lost words to a protocol error from a clean one, and an event that lost all its words to `missing_first` looks like a sector with no tracks. The interface note (Protocol errors, Jet stream) gives which event each counter flags. The plan is in the specification (ECO 1: damaged-event flag), and its review findings E1-1 to E1-6 are in the review table.
+
+It is made as a placement ECO on release 1.0's final database, not a metal-only one, because the block has no spare cells. The release-1.0 RTL, tests and scripts are not edited: the RTL, model and test changes are the patches in `eco/eco1/`, which `make eco1-src` applies to a copy of the tree. `flow/eco1_patch.py` reads the new registers' cones off the patched netlist and the release's, and `flow/eco1.tcl` adds them to the database with every release-1.0 cell locked, puts the five new flops on the scan chains and the clock tree, and routes the changed nets with every other wire kept. `signoff/tjb_eco1.toml` signs the ECO off with the same locked limits and a `[frozen]` table whose start is release 1.0's final database.
+
+Status (run 16, on run 15's database; `runs/16_eco1.rst`):
+
+* Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
+* Open: the ECO's route. Its first pass routed the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231, in 24 minutes. The repair passes then brought 5,277 markers down to about 110 and stalled (runs/16, attempt 1), so the ECO has no routed database yet, and none of its layout, timing or deck checks has run. Attempt 2 of the route is committed but not run. Release 1.1 is not signed off.
+* Not run yet: the ECO's sign-off run and `--release` run, its own checks, its views, the DRC windows with further seeds, and the rebuild of both releases from a fresh clone in one `make signoff`.
+
 ## RTL freeze
 
 The RTL is frozen at `MAC_LANES` = 22. Synthesis at SS gives 75,796 cells and 11,351 um2 of cells and macros (run 11). The outline, fixed at the freeze from 54% utilization of the L with a 1.6 to 1 box, is 196.56 x 123.12 um, with the north-east notch from x 138.24 um and y 73.44 um (29.7% of the width and 40.4% of the height). The flow keeps it through `TJB_OUTLINE_AREA` in the Makefile. The last change before the freeze gated the memory enables with the reset pins, after the scan check found the first clock edge after a shift writing every memory (run 09). Later RTL changes need a reason from a report, a review or a failing test.
@@ -72,7 +84,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants`, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. It took 19 minutes 28 seconds in a clean clone of commit 6b55b42 with an empty HOME, four flow threads and three sign-off jobs, beside run 15's detailed route (`runs/15_ci_excerpt.txt`; 21 minutes on commit 3c885da with the default settings on an idle machine, `runs/13_ci_excerpt.txt`).
+It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants` and the same checks of `signoff/tjb_eco1.toml` on ECO 1's patched copy of the tree, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. With the ECO's function checks it took 23 minutes 40 seconds in a clean clone of commit 773ae09 with an empty HOME, four flow threads and two sign-off jobs for each function step, beside a detailed route (runs/16). Before them it took 19 minutes 28 seconds in a clean clone of commit 6b55b42 with an empty HOME, four flow threads and three sign-off jobs, beside run 15's detailed route (`runs/15_ci_excerpt.txt`; 21 minutes on commit 3c885da with the default settings on an idle machine, `runs/13_ci_excerpt.txt`).
 
 | Target | What it builds |
 |---|---|
@@ -80,8 +92,10 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make unit-cells` | the same synthesis with each unit of the top level kept as a module, and a table of every unit's cells and area, under `build/units/` |
 | `make floorplan`, `pdn`, `scan_swap`, `slice`, `gpl`, `scan_stitch`, `place`, `cts`, `grt`, `drt`, `eco`, `final` | one database per stage under `build/flow/`, the final one at `build/flow/final/tjb.odb` |
 | `make gds` | `build/flow/final/tjb.gds`, merged by the flow's KLayout step |
-| `make views` | abstract LEF, netlist, SDC, a Liberty view and SPEF for each of SS, TT and FF, and shift-mode Liberty views at SS and FF, under `build/flow/views/`, each read back by OpenSTA and Yosys (`doc/handoff.rst`) |
-| `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, then `make own-checks` |
+| `make views` | abstract LEF, netlist, functional and shift-mode SDC, a Liberty view and SPEF for each of SS, TT and FF, and shift-mode Liberty views at SS, TT and FF, under `build/flow/views/`, each read back by OpenSTA and Yosys (`doc/handoff.rst`) |
+| `make eco1-src`, `eco1-synth`, `eco1-edit`, `eco1`, `eco1-gds`, `eco1-image` | ECO 1 (release 1.1): the patched copy of the tree under `build/eco1/src/`, its synthesis, the edited and the routed database, the GDS and the picture under `build/eco1/` |
+| `make views-eco1`, `own-checks-eco1` | the hand-off views of the ECO's database under `build/eco1/views/`, and the own checks on it |
+| `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full` beside the ECO stage, `make own-checks`, then `signoff run signoff/tjb_eco1.toml` into `build/signoff/eco1` and `make own-checks-eco1` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
 | `make image`, `final-image` | the placed and the final layout pictures, each also 800 pixels wide with only the macros and the lane cells drawn |
