@@ -49,8 +49,9 @@ The repair passes, each on tiles with markers only, brought the markers down and
     ECO1 route pass 21 0 8 16 32 32 0.95 0 0: 124 violations
     ECO1 route pass 7 0 16 32 64 80 0.95 0 0: 107 violations
     ECO1 route pass 14 0 16 32 64 80 0.95 0 0: 113 violations
+    ECO1 route pass 21 0 16 64 128 400 0.99 0 0: 98 violations
 
-A pass over the block's marker tiles took 27 minutes at 5,277 markers, 15 at 1,428 and 6 to 13 at about 120, on 28 to 31 GB. The repair passes rip up only the nets with markers, never the nets near them, and the markers that stayed were not cleared by tiles of 7, 14 or 21 gcells. The run's last four passes were still going when this record was written, and the route stage stops with an error when markers remain, so attempt 1 has left no routed database. It counts as the first failed attempt at an incremental route. Attempt 2, committed with this record but not yet run, adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells, beyond the die, are edges of every size), rips up the nets near the markers in every third pass as the router's own schedule does, runs up to 25 passes and keeps the block with its markers for diagnosis if it still fails.
+A pass over the block's marker tiles took 27 minutes at 5,277 markers, 15 at 1,428 and 6 to 13 at about 120, on 28 to 31 GB. The repair passes rip up only the nets with markers, never the nets near them, and the markers that stayed were not cleared by tiles of 7, 14 or 21 gcells. The run's last three passes were still going when this record was written, and the route stage stops with an error when markers remain, so attempt 1 has left no routed database. It counts as the first failed attempt at an incremental route. Attempt 2, committed with this record but not yet run, adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells, beyond the die, are edges of every size), rips up the nets near the markers in every third pass as the router's own schedule does, runs up to 25 passes and keeps the block with its markers for diagnosis if it still fails.
 
 Function checks
 ---------------

@@ -183,6 +183,6 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - 0
      - 23.3 / 3.6 (SS / FF, edited database's estimate)
      -
-     - router: 5,277 markers after the first pass, about 110 after ten repair passes
+     - router: 5,277 markers after the first pass, 98 after nine repair passes
      - 13,889 (release 1.0) and the ECO's 67 cells
      - 16_eco1.rst

@@ -39,7 +39,7 @@ It is made as a placement ECO on release 1.0's final database, not a metal-only 
 Status (run 16, on run 15's database; `runs/16_eco1.rst`):
 
 * Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
-* Open: the ECO's route. Its first pass routed the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231, in 24 minutes. The repair passes then brought 5,277 markers down to about 110 and stalled (runs/16, attempt 1), so the ECO has no routed database yet, and none of its layout, timing or deck checks has run. Attempt 2 of the route is committed but not run. Release 1.1 is not signed off.
+* Open: the ECO's route. Its first pass routed the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231, in 24 minutes. The repair passes then brought 5,277 markers down to 98 after nine passes and stalled near 100 (runs/16, attempt 1), so the ECO has no routed database yet, and none of its layout, timing or deck checks has run. Attempt 2 of the route is committed but not run. Release 1.1 is not signed off.
 * Not run yet: the ECO's sign-off run and `--release` run, its own checks, its views, the DRC windows with further seeds, and the rebuild of both releases from a fresh clone in one `make signoff`.
 
 ## RTL freeze
