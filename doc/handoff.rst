@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. The integrator gets the GDS (``build/flow/final/tjb.gds``), the slice-placement script (``flow/slice.tcl``) and the views below, which ``make views`` writes from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. Apart from the last section, every figure in this note was read from the views that the current view scripts wrote from the final database of run 15, or from that database and its GDS. The views of run 15 equal those that the same scripts wrote from run 13's database byte for byte (the SPEF files apart from their date line), and its GDS equals run 13's apart from the dates in its records.
+The track-jet builder goes to chip integration as one flat ASAP7 hard macro in an L-shaped outline. The integrator gets the GDS (``build/flow/final/tjb.gds``), the slice-placement script (``flow/slice.tcl``) and the views below, which ``make views`` writes from the final routed database (``build/flow/final/tjb.odb``) into ``build/flow/views/``. Apart from the last section, every figure in this note was read from the views that the current view scripts wrote from the final database of run 15, or from that database and its GDS. The views of run 15 equal those that the same scripts wrote from run 13's database byte for byte (the SPEF files apart from their date line), and its GDS equals run 13's apart from the dates in its records. The TT shift view and ``tjb_shift.sdc`` were added later, and their figures were read from the views that the current scripts wrote from run 13's database, whose SS and FF shift figures equal run 15's.
 
 Views
 -----
@@ -260,11 +260,11 @@ The sessions report the block's slack without port drivers as follows (ps). Tota
      - +4.0
    * - shift, setup
      - +2,523.7
-     - no view
+     - +2,578.2
      - +2,609.7
    * - shift, hold
      - +25.7
-     - no view
+     - +13.4
      - +4.0
 
 Resets
@@ -279,17 +279,17 @@ Each reset is synchronized in its own clock domain. The minimum lengths below an
    * - Reset
      - Minimum low time
      - Setup, functional views, SS / TT / FF (ps)
-     - Setup, shift views, SS / FF (ps)
+     - Setup, shift views, SS / TT / FF (ps)
      - Hold
    * - ``rst_n``
      - 8 ``clk`` cycles
      - -6.0 / -3.9 / -4.5
-     - -196.6 / -130.2
+     - -196.6 / -153.9 / -130.2
      - no arc
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - 114.2 / 84.7 / 68.9
-     - -59.1 / -57.9
+     - -59.1 / -59.1 / -57.9
      - no arc
 
 Assertion is asynchronous, so the views give the resets no hold arc. Besides its synchronizer, each reset pin gates the write and chip enables of its domain's memories directly (``rst_n`` at the track buffer and the neighbour-list RAMs, ``ring_rst_n`` at the weight RAM's write port), and in the functional views the setup arcs include those paths. In shift mode ``scan_en`` blocks the enables, and the arcs end at the synchronizers. The block's own constraints bound both reset paths by one period of their clock with ``set_max_delay``, which a timing view cannot carry.
@@ -307,65 +307,65 @@ Full scan uses eight chains. Chains 0 to 6 hold the core-clock flops, and chain 
      - Clock
      - Flops
      - At ``scan_out``
-     - ``scan_in`` setup, SS / FF (ps)
-     - ``scan_in`` hold, SS / FF (ps)
-     - ``scan_out`` clock to output, SS / FF (ps)
+     - ``scan_in`` setup, SS / TT / FF (ps)
+     - ``scan_in`` hold, SS / TT / FF (ps)
+     - ``scan_out`` clock to output, SS / TT / FF (ps)
    * - 0
      - ``clk``
      - 2,240
      - as shifted in
-     - -204.7 / -137.8
-     - 244.9 / 162.6
-     - 506.2 / 290.0
+     - -204.7 / -164.2 / -137.8
+     - 244.9 / 193.8 / 162.6
+     - 506.2 / 369.0 / 290.0
    * - 1
      - ``clk``
      - 2,241
      - inverted
-     - -204.0 / -136.1
-     - 243.9 / 161.3
-     - 492.7 / 284.8
+     - -204.0 / -161.3 / -136.1
+     - 243.9 / 193.1 / 161.3
+     - 492.7 / 361.2 / 284.8
    * - 2
      - ``clk``
      - 2,241
      - inverted
-     - -194.0 / -133.6
-     - 236.2 / 159.6
-     - 504.6 / 290.6
+     - -194.0 / -156.9 / -133.6
+     - 236.2 / 188.9 / 159.6
+     - 504.6 / 369.0 / 290.6
    * - 3
      - ``clk``
      - 2,240
      - as shifted in
-     - -192.3 / -136.2
-     - 233.8 / 161.1
-     - 473.0 / 275.0
+     - -192.3 / -158.4 / -136.2
+     - 233.8 / 189.9 / 161.1
+     - 473.0 / 348.1 / 275.0
    * - 4
      - ``clk``
      - 2,241
      - inverted
-     - -209.5 / -142.4
-     - 249.4 / 165.9
-     - 491.9 / 285.8
+     - -209.5 / -167.9 / -142.4
+     - 249.4 / 198.4 / 165.9
+     - 491.9 / 362.1 / 285.8
    * - 5
      - ``clk``
      - 2,243
      - inverted
-     - -198.2 / -139.2
-     - 233.1 / 162.8
-     - 514.9 / 302.5
+     - -198.2 / -161.9 / -139.2
+     - 233.1 / 190.1 / 162.8
+     - 514.9 / 380.3 / 302.5
    * - 6
      - ``clk``
      - 2,241
      - inverted
-     - -193.7 / -138.6
-     - 236.5 / 165.3
-     - 546.8 / 320.1
+     - -193.7 / -160.9 / -138.6
+     - 236.5 / 192.4 / 165.3
+     - 546.8 / 402.0 / 320.1
    * - 7
      - ``ring_clk``
      - 370
      - as shifted in
-     - -15.3 / -31.5
-     - 49.0 / 53.1
-     - 265.4 / 159.9
+     - -15.3 / -26.1 / -31.5
+     - 49.0 / 53.4 / 53.1
+     - 265.4 / 198.5 / 159.9
 
 In shift mode both clocks run at 5 ns (200 MHz) and ``scan_en`` is 1. The scan ports carry the shift budgets of the specification, section Timing budgets. A timing view holds the block's own delays and no budgets, so the shift views differ from the functional views of their corner only in the setup arcs of the two resets (see Resets), and every other arc is the same.
 
