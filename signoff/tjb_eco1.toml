@@ -16,6 +16,27 @@ except = ["_129843__5771", "u_ingest.damaged$_SDFFE_PP0P_", "u_frame.damaged_w1_
           "u_frame.damaged_w2_q$_SDFFE_PP0P_", "u_frame.damaged_w3_q$_SDFFE_PP0P_", "u_jet_sort.data_q[52]$_DFF_P_"]
 reason = "the tie cell that drove jet_data[52] in release 1.0 is removed, and the five new registers join the clock tree as sinks of existing leaf nets"
 
+# ECO targets of the specification, section ECO 1, Routing and sign-off
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1750
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tjb_func.sdc"]
