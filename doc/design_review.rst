@@ -81,7 +81,7 @@ Findings DR-1 to DR-7 are faults in the plan that were known before design work,
      - ``rst_n`` falls during an event's burst of jet words. The reset takes effect three cycles later, so some words of the event are on the pins, with their flag, although the note said that events in flight at the reset are never sent.
      - minor
      - The interface note now says that an event in flight when the reset takes effect is not sent, and that words of a burst already on the pins at that moment stay as sent. Release 1.0 behaves the same.
-     - not covered by a bench run (listed in the verification plan)
+     - ``reset_core`` (a core reset that cuts the burst of a damaged event after five words and of a clean event after two)
    * - E1-3
      - The cone of ``data_q[52]`` runs from the window counter and ``damaged_w3_q`` in the frame (about x 101, y 73 um) to the jet pins at x 185 um on the south edge, some 150 um, and the plan counted no repeaters.
      - minor

@@ -169,13 +169,28 @@ ECO 1 adds the damaged-event flag in bit 52 of the jet words (interface note, Pr
 
 * The model holds the frame, the protocol rules, the error counters and the flag of every window in one class, and sets bit 52 in all eight words of a flagged event, empty-jet words included. The generator takes its framing from that class.
 * The ``protocol`` run gains the flag cases after a core reset at window 18, so the bench keeps its twelve runs: 24,152 cycles and 33 bursts (23 events). The cases are each of the five counters alone in an event, two and more errors in one event, ``first_off_frame`` with and without an open event, a first word one cycle late and one cycle early, words after ``trk_last`` (one at cycle 503), ``missing_first`` on an empty window, ``missing_last`` at cycle 503 with an error in cycle 0 of the next window, words without ``trk_first`` before phasing (one at a free-running window boundary, no flag), a flagged event with ``jet_enable`` at 0, an error in the cycle before a core reset with flagged events in flight (never sent, the next events unflagged), and thirteen events in a row whose flags differ at shifts of one, two and three windows, so the four events in flight carry different flags.
+* The ``reset_core`` run gains two cells after its transfer sweep, so the bench keeps its twelve runs: 252,402 cycles and 120 bursts, two of them cut. Each cell sends a full event at once after the previous core reset, with three full events behind it, and ``rst_n`` then falls so that the reset takes effect inside the first event's burst. In the first cell the event is damaged by a word after its ``trk_last`` (``valid_outside`` at window cycle 120), and ``rst_n`` falls one cycle after the burst's first word is on the pins, so words 0 to 4 are sent with bit 52 set. In the second cell the event is clean, and ``rst_n`` falls two cycles before the burst, so words 0 and 1 are sent. The generator takes the words from the model, as for every burst, and keeps those that are on the pins up to three cycles after the fall, when the reset takes effect. The rest of the burst and the three events behind it are never sent.
 * The bench reads the cases of ``+cases=DIR`` (default ``tests/cases``) and fails on a non-zero ``jet_data`` outside a burst, which the interface note now states. The workload run has no protocol error, so its events are unflagged.
+* A word that a core reset cuts from its burst is of kind 0x04 in the case files. The bench expects ``jet_valid``, ``jet_first`` and ``jet_last`` low for it, and ``jet_data`` zero from the second cycle of the cut. In the first cycle ``jet_data`` still holds the word that was due, because the data register has no reset.
 * ``tests/test_model.py`` has 15 tests of the flag rule.
 
-Results on the patched copy (Verilator, each run from the project's root with the copy's cases): all twelve runs pass on the patched RTL. On the release-1.0 RTL only ``protocol`` fails, with 16 errors, each in bit 52 alone. With the model's flag left off for ``missing_last``, or set for ``valid_outside`` before phasing, or left out of the empty-jet words, ``protocol`` fails. An RTL that sets bit 52 from ``damaged_w3_q`` without ``send`` fails ``protocol`` on the new check outside bursts.
+Results on the patched copy (Verilator, each run from the project's root with the copy's cases): all twelve runs pass on the patched RTL. On the release-1.0 RTL ``protocol`` fails with 16 errors, each in bit 52 alone. With the model's flag left off for ``missing_last``, or set for ``valid_outside`` before phasing, or left out of the empty-jet words, ``protocol`` fails. An RTL that sets bit 52 from ``damaged_w3_q`` without ``send`` fails ``protocol`` on the new check outside bursts.
+
+We ran the ECO function checks on commit 8c82c3c with the changed patches (``signoff run signoff/tjb_eco1.toml --only lock,design,bench,coverage,mutants -j 4``). The verdict was SIGNOFF PARTIAL, as ``--only`` leaves the layout checks out, and every check that ran passed:
+
+=========  ======  ===================================================================
+Check      Result  Figures
+=========  ======  ===================================================================
+lock       pass    1 of 1
+design     pass    14 of 14, twelve bench runs
+bench      pass    16 of 16, latency 1,775 cycles, interval 504, 5.9 s of simulation
+coverage   pass    lines 99.4% (945 of 951), branches 99.2% (363 of 366)
+mutants    pass    27 of 30 (90%) and 19 of 20 control mutants (95%)
+=========  ======  ===================================================================
+
+``reset_core`` checked 951 jet words, seven of them in the two cut bursts. The sign-off's bench check (``--only bench``) on the same copy with the release-1.0 RTL in place of the patched RTL failed in two runs. ``protocol`` had 16 errors, each in bit 52 alone, and ``reset_core`` had one, word 0 of the damaged cut burst in cycle 248,215 (expected 0015856a9e603826, got 0005856a9e603826, so bit 52 alone). The clean cut burst passed there, because release 1.0 cuts a burst in the same cycle. In our own Verilator build of the patched bench and RTL, case files with the cut predicted one cycle early made ``reset_core`` fail because ``jet_valid`` was still high on the first word expected cut. With the cut one cycle late it failed because ``jet_valid`` was already low on the last word expected sent.
 
 Not covered:
 
-* A core reset that takes effect inside a burst of jet words (review finding E1-2). The interface note gives the outcome, and no run has the case, because the bench treats a cut burst as an error.
 * The sign-off's mutants on the patched RTL (default draw, on the copy of ECO 1's tree) caught 27 of 30 and 19 of 20 control mutants, and the four survivors are the release's default survivors 14, 21, 30 and 101 (table above), one line lower in ``tjb_ingest.v`` for mutant 21. No mutant of the new logic was drawn.
 * Two mutants of the flag logic can't be seen at the ports: ``damaged_w2_q`` left out of the reset, and the ``valid_outside`` term without its phasing condition. In both the stale or wrong value is overwritten at window cycle 0 or at the phasing word before any event that carries it is sent.

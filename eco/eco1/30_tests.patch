@@ -1,7 +1,17 @@
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -77,7 +77,7 @@
+@@ -27,7 +27,8 @@
+ bits 63:32 the cycle of the event's trk_first word or all ones for an empty window, bits 31:0
+ the cycle of its first jet word) and sixteen words: eight of kind 0x02 and eight alternatives of
+ kind 0x03. The alternatives differ only for an event whose weight set the pins can't fix, and the
+-bench accepts either list but not a mix. Kind 0xFF ends the file.
++bench accepts either list but not a mix. In a burst that a core reset cuts, the words from the
++first one that is not sent are of kind 0x04 in both lists. Kind 0xFF ends the file.
+ 
+ Cycles are counted from the first rising edge of clk (cycle n starts at rising edge n). The bench
+ drives every input at the falling edge, so a word driven in cycle n is sampled at edge n + 1.
+@@ -77,7 +78,7 @@
  # REGISTERS
  ID_VALUE = 0x544A4201
  ID, CTRL, WADDR, WDATA_LO, WDATA_HI, STATUS, ERRORS0, ERRORS1 = range(8)
@@ -10,7 +20,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  
  # ring random kinds
  PASS, DONE, READS, WRITE_OTHER, WRITE_ADDR, WRITE_HI, WRITE_CTRL = (1 << k for k in range(7))
-@@ -199,11 +199,7 @@
+@@ -199,11 +200,7 @@
  
  
  @dataclass
@@ -23,7 +33,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      sets: frozenset = None
      weights: dict = None
      accepted: bool = False
-@@ -261,7 +257,7 @@
+@@ -261,7 +258,7 @@
          self.window = 0
          self.pulled = frozenset({(0, 1)})
          self.applied = frozenset({(0, 1)})
@@ -32,7 +42,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          self.transfers = []
          self.last_request = -1e9
          self.cut_time = None
-@@ -269,6 +265,10 @@
+@@ -269,6 +266,10 @@
          self.edge_events = []
          self.bursts = []
  
@@ -43,7 +53,24 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      @staticmethod
      def reset_status():
          status = {"in_use": frozenset({0xFF}), "done": frozenset({0}), "overflow": frozenset({0}),
-@@ -348,7 +348,7 @@
+@@ -326,10 +327,13 @@
+         self.push(base + WINDOW + 0.8, "boundary", self.epoch, k + 1)
+ 
+     def on_core_fall(self, time, cycle):
++        # The reset takes effect in the jet output registers RESET_SYNC cycles after the fall, so the
++        # words on the pins until then stay as sent and the rest of the burst is not sent.
++        cut = cycle + RESET_SYNC + 1
+         for burst in self.bursts:
+-            if cycle - 8 <= burst["cycle"] <= cycle + 8:
+-                self.fail(f"jet burst at {burst['cycle']} meets the core reset", cycle)
+-        self.bursts = [b for b in self.bursts if b["cycle"] < cycle]
++            if burst["cycle"] <= cut < burst["cycle"] + 8:
++                burst["sent"] = cut - burst["cycle"]
++        self.bursts = [b for b in self.bursts if b["cycle"] <= cut]
+         for transfer in self.transfers:
+             if transfer.time - 5 <= cycle <= transfer.time + self.SETTLE and not transfer.resolved:
+                 transfer.cut = True
+@@ -348,7 +352,7 @@
          self.in_reset = True
          self.core_random = False
          self.epoch += 1
@@ -52,7 +79,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          self.phased = False
          self.origin = None
          self.pulled = frozenset({(0, 1)})
-@@ -388,43 +388,18 @@
+@@ -388,43 +392,18 @@
          if not valid or not self.accepting(time):
              return
          cycle = time - 1
@@ -106,7 +133,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  
      def on_boundary(self, time, epoch, k):
          if epoch != self.epoch:
-@@ -434,7 +409,7 @@
+@@ -434,7 +413,7 @@
          self.schedule_window(k)
          if not self.phased:
              return
@@ -115,7 +142,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          if k - 1 in self.events:
              self.take_weights(self.events[k - 1], time)
          if k - 3 in self.events:
-@@ -467,13 +442,14 @@
+@@ -467,17 +446,19 @@
      def emit(self, event, time):
          if self.applied is ANY or len({e for _, e in self.applied}) != 1:
              self.fail(f"jet_enable of the event from {event.source} is not fixed", time)
@@ -134,7 +161,13 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          if len(lists) > 2:
              self.fail(f"event from {event.source} has {len(lists)} possible results", time)
          self.bursts.append({"cycle": self.origin + WINDOW * event.index + JET_LATENCY, "source": event.source,
-@@ -1095,7 +1071,8 @@
+-                            "words": lists, "sets": sorted(event.sets), "tracks": len(event.tracks)})
++                            "words": lists, "sets": sorted(event.sets), "tracks": len(event.tracks),
++                            "sent": model.JETS})
+ 
+     # SETTINGS TRANSFER
+ 
+@@ -1095,7 +1076,8 @@
  
  def run_protocol(cache):
      rng = random.Random(606)
@@ -144,7 +177,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      ready = startup(run)
      weights = physics_weights(rng)
      run.load_set(1, weights, ready + 20)
-@@ -1165,7 +1142,85 @@
+@@ -1165,7 +1147,85 @@
      run.read(ERRORS1)
      run.event(at(13), physics_event(rng, 32))
      run.event(at(14), physics_event(rng, 32))
@@ -229,6 +262,70 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
 +    clean(2)
 +    end_after(run, o, 2)
      return run
+ 
+ 
+@@ -1399,9 +1459,25 @@
+     return restart
+ 
+ 
++def burst_cell(run, rng, origin, sent, damaged):
++    """An event at once after the previous reset, damaged by a word after its trk_last or clean, and
++    full events behind it. The core reset then falls so that the first event's burst is cut after the
++    given number of words, and the events behind it are never sent."""
++    run.event(origin, physics_event(rng, 32))
++    if damaged:
++        run.word(origin + 120, uniform_event(rng, 1)[0].word())
++    for k in range(1, 4):
++        run.event(origin + WINDOW * k, physics_event(rng, 32))
++    reset = origin + JET_LATENCY + sent - RESET_SYNC - 1
++    restart = reset + CORE_RESET_MIN + RESET_SYNC
++    ignored_words(run, rng, reset + 1, restart)
++    run.core_reset(reset)
++    return restart
++
++
+ def run_reset_core(cache):
+     rng = random.Random(1001)
+-    run = Run("reset_core", "rst_n alone, at its minimum length, across a settings transfer")
++    run = Run("reset_core", "rst_n alone, at its minimum length, across a settings transfer and inside jet bursts")
+     run.exact = True
+     ready = startup(run)
+     run.track_random(ready, 900)
+@@ -1424,6 +1500,10 @@
+     # core reset in every cycle of a transfer, each followed at once by an event that must take set 3
+     for offset in TRANSFER_SWEEP:
+         origin = transfer_cell(run, rng, origin, offset, sets, 3)
++
++    # core reset inside a burst of a damaged event and of a clean one
++    origin = burst_cell(run, rng, origin, 5, True)
++    origin = burst_cell(run, rng, origin, 2, False)
+     for k in range(2):
+         run.event(origin + WINDOW * k, physics_event(rng, 32))
+     end_after(run, origin, 1)
+@@ -1524,10 +1604,9 @@
+         source = 0xFFFFFFFF if burst["source"] is None else burst["source"]
+         jets.append(f"01{source:08x}{burst['cycle']:08x}")
+         words = burst["words"]
+-        for word in words[0]:
+-            jets.append(f"02{word:016x}")
+-        for word in words[-1]:
+-            jets.append(f"03{word:016x}")
++        for kind, choice in ((0x02, words[0]), (0x03, words[-1])):
++            for index, word in enumerate(choice):
++                jets.append(f"{kind:02x}{word:016x}" if index < burst["sent"] else f"04{0:016x}")
+     jets.append(f"ff{0:016x}")
+     return {f"{run.name}_track.hex": "\n".join(track) + "\n",
+             f"{run.name}_ring.hex": "\n".join(ring) + "\n",
+@@ -1559,8 +1638,10 @@
+         files.update(render(run, bursts))
+         real = sum(1 for b in bursts if b["source"] is not None)
+         double = sum(1 for b in bursts if len(b["words"]) > 1)
++        cut = sum(1 for b in bursts if b["sent"] < model.JETS)
+         summary.append(f"{run.name} ({run.note}): {run.end_cycle} cycles, {len(bursts)} bursts ({real} events, "
+-                       f"{double} with two results), {len(run.ring)} ring commands")
++                       f"{double} with two results" + (f", {cut} cut by a core reset" if cut else "")
++                       + f"), {len(run.ring)} ring commands")
+     return files, summary
  
  
 diff -ruN a/tests/test_model.py b/tests/test_model.py

@@ -36,7 +36,33 @@ diff -ruN a/tb/tjb_tb.sv b/tb/tjb_tb.sv
        $finish;
      end
      end_cycle = int'(track_mem[track_count - 1][95:64]);
-@@ -270,7 +272,7 @@
+@@ -233,18 +235,25 @@
+   function automatic void check_jets();
+     int start;
+     int word;
++    logic [7:0]  kind;
+     logic [63:0] expect_a;
+     logic [63:0] expect_b;
+     if (!started || cycle < JET_CHECK_FROM) return;
+     start = burst < burst_count ? int'(jet_mem[17 * burst][31:0]) : -1;
+     if (burst < burst_count && cycle >= start && cycle < start + 8) begin
+       word = cycle - start;
++      kind = jet_mem[17 * burst + 1 + word][71:64];
+       expect_a = jet_mem[17 * burst + 1 + word][63:0];
+       expect_b = jet_mem[17 * burst + 9 + word][63:0];
+       if (word == 0) begin
+         alive = 2'b11;
+         reported = 1'b0;
+       end
++      if (kind == 8'h04) begin
++        check_cut(word, kind != jet_mem[17 * burst + word][71:64]);
++        if (word == 7) burst++;
++        return;
++      end
+       if (!jet_valid || jet_first != (word == 0) || jet_last != (word == 7)) begin
+         fail($sformatf("burst %0d (event from cycle %0d) word %0d: valid %b first %b last %b",
+                        burst, int'(jet_mem[17 * burst][63:32]), word, jet_valid, jet_first, jet_last));
+@@ -270,12 +279,21 @@
          end
          burst++;
        end
@@ -45,3 +71,17 @@ diff -ruN a/tb/tjb_tb.sv b/tb/tjb_tb.sv
        fail($sformatf("jet output outside a burst: valid %b first %b last %b data %016h",
                       jet_valid, jet_first, jet_last, jet_data));
      end
+   endfunction
+ 
++  // A word that the core reset cut from its burst is not sent. In the first cycle of the cut
++  // jet_data may still hold that word, and from the next cycle it is zero.
++  function automatic void check_cut(input int word, input bit first_cut);
++    if (jet_valid || jet_first || jet_last || (!first_cut && jet_data != 64'd0)) begin
++      fail($sformatf("burst %0d (event from cycle %0d) word %0d not sent: valid %b first %b last %b data %016h",
++                     burst, int'(jet_mem[17 * burst][63:32]), word, jet_valid, jet_first, jet_last, jet_data));
++    end
++  endfunction
++
+   // RING STREAM
+   int          ring_index = 0;
+   int          ring_busy = 0;
