@@ -399,6 +399,24 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
+# DRC WINDOWS
+# The sign-off's deck draws 52 of the die's 260 windows, weighted to their layout, and
+# --seed draws others. On release 1.0's GDS these twelve seeds together drew every
+# window whose clip holds layout. A run keeps its clips, and drc_windows.py names each
+# clip's window from the full GDS and fails when a window with layout was not drawn.
+DRC_SEEDS := 0 77 20 21 18 101 148 131 66 94 116 139
+DRC_SEED_RUNS ?= 3
+DRC_WINDOWS := build/signoff/eco1_drc
+
+.PHONY: drc-windows-eco1
+drc-windows-eco1: CHECKS = build/checks-eco1
+drc-windows-eco1: $(ECO1)/final/tjb.gds
+	@mkdir -p $(DRC_WINDOWS)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_SEED_RUNS) -I SEED sh -c \
+		'signoff run signoff/tjb_eco1.toml --only drc --seed SEED -j 2 --out $(DRC_WINDOWS)/seedSEED > $(DRC_WINDOWS)/seedSEED.log 2>&1; tail -1 $(DRC_WINDOWS)/seedSEED.log'
+	$(call run_check,drc_windows,$${PYTHON_EXE:-python3} scripts/drc_windows.py --gds $(ECO1)/final/tjb.gds \
+		--table $(DRC_WINDOWS)/windows.tsv $(foreach seed,$(DRC_SEEDS),$(seed)=$(DRC_WINDOWS)/seed$(seed)))
+
 # The same checks on the ECO's final database, its patched RTL and its netlist
 .PHONY: own-checks-eco1
 own-checks-eco1:
