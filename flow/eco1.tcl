@@ -221,17 +221,22 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
     drt::step_end
     set markers [detailed_route_num_drvs]
     puts "ECO1 detailed route: $markers violations after the last pass, [expr {[clock seconds] - $start}] s"
-    if {$markers > 0} {
-        # kept for diagnosis: the routed block with its markers
-        write_db $eco/14_eco1_route_unfinished.odb
-        error "the ECO's detailed route left $markers violations (see $eco/reports/14_eco1_drc.rpt)"
-    }
-    if {![design_is_routed]} {
-        error "the ECO left unrouted nets"
-    }
+
+    # A failed block is kept for diagnosis
     global_connect
-    check_placement -verbose
-    check_supplies
+    if {[catch {
+        if {$markers > 0} {
+            error "the ECO's detailed route left $markers violations (see $eco/reports/14_eco1_drc.rpt)"
+        }
+        if {![design_is_routed]} {
+            error "the ECO left unrouted nets"
+        }
+        check_placement -verbose
+        check_supplies
+    } message]} {
+        write_db $eco/14_eco1_route_unfinished.odb
+        error $message
+    }
     write_db $::env(TJB_ECO1_ROUTED_ODB)
     exit
 }
@@ -698,6 +703,10 @@ fix_hold 3.0
 estimate_new_nets [changed_nets $cells_before $pins_before]
 report_slack "ECO logic, repaired"
 
+# The locks held the repairs off release 1.0's cells, and a locked cell also misses its
+# supply pins in global_connect, so every lock goes before legalization
+unset_dont_touch [get_cells *]
+
 # LEGALIZATION
 # Every cell of release 1.0 is locked, so only the new cells move into free sites
 set locked {}
@@ -755,6 +764,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO1: [llength $fillers] fill cells in release 1.0, $kept of them unchanged, $new_fill new or changed"
 check_placement -verbose
+check_supplies
 
 # NETS TO ROUTE
 # A net is routed again when one of its cells is new or when its pins changed. The
