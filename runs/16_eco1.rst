@@ -51,7 +51,25 @@ The repair passes, each on tiles with markers only, brought the markers down and
     ECO1 route pass 14 0 16 32 64 80 0.95 0 0: 113 violations
     ECO1 route pass 21 0 16 64 128 400 0.99 0 0: 98 violations
 
-A pass over the block's marker tiles took 27 minutes at 5,277 markers, 15 at 1,428 and 6 to 13 at about 120, on 28 to 31 GB. The repair passes rip up only the nets with markers, never the nets near them, and the markers that stayed were not cleared by tiles of 7, 14 or 21 gcells. The run's last three passes were still going when this record was written, and the route stage stops with an error when markers remain, so attempt 1 has left no routed database. It counts as the first failed attempt at an incremental route. Attempt 2, committed with this record but not yet run, adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells, beyond the die, are edges of every size), rips up the nets near the markers in every third pass as the router's own schedule does, runs up to 25 passes and keeps the block with its markers for diagnosis if it still fails.
+A pass over the block's marker tiles took 27 minutes at 5,277 markers, 15 at 1,428 and 6 to 13 at about 120, on 28 to 31 GB. The repair passes rip up only the nets with markers, never the nets near them, and the markers that stayed were not cleared by tiles of 7, 14 or 21 gcells. The tenth pass, on tiles of 28 gcells, was at 11 markers when the session ended and stopped the run, and the route stage stops with an error when markers remain, so attempt 1 left no routed database.
+
+Route, attempt 2
+----------------
+
+Attempt 2 adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells, beyond the die, are edges of every size), rips up the nets near the markers in every third pass, as the router's own schedule does, and runs up to 25 passes. Its first two passes are those of attempt 1 and gave the same counts, so the route repeats at eight threads. It reached no marker after six passes, 2 hours 11 minutes after the start of pin access::
+
+    ECO1 route pass 7 0 8 8 32 16 0.95 0 0: 1428 violations, 3363 s
+    ECO1 route pass 14 0 8 8 32 16 0.95 0 0: 573 violations, 4369 s
+    ECO1 route pass 21 0 16 8 32 16 0.95 2 0: 224 violations, 5470 s
+    ECO1 route pass 28 0 8 8 32 16 0.95 0 0: 111 violations, 6415 s
+    ECO1 route pass 35 0 8 8 32 16 0.95 0 0: 3 violations, 7855 s
+    ECO1 route pass 7 0 16 16 32 24 0.95 2 0: 0 violations, 7858 s
+    ECO1 detailed route: 0 violations after the last pass, 7860 s
+    unconnected supply pin u_jet_sort.data_q\[52\]$_DFF_P_/VDD
+    unconnected supply pin u_jet_sort.data_q\[52\]$_DFF_P_/VSS
+    Error: eco1.tcl, 237 2 supply pins are unconnected
+
+The pass on tiles of 35 gcells took 24 minutes and the peak memory of the route, 37.9 GB. The route itself was clean, but the supply check after it failed, and the stage wrote no database. The edit stage locks every cell of release 1.0 for the repairs, and its hold repair locks each endpoint's cell again after putting a buffer in front of it. One endpoint was the new output flop ``u_jet_sort.data_q[52]``, which was then locked when the fill step's ``global_connect`` skipped it (``ODB-0383``), so its supply pins stayed open. The edit stage now clears every lock after the repairs and checks the supplies itself, and the route stage keeps the block when any check after the route fails. The run was started again with those changes. The lock is the only change to the edited database, and the router does not read it, so the route is expected to repeat.
 
 Function checks
 ---------------
@@ -68,4 +86,4 @@ The sign-off's DRC deck draws 52 of the die's 260 windows, weighted toward windo
 Not run
 -------
 
-The ECO's route did not finish, so nothing that needs its routed database ran: the sign-off run of ``signoff/tjb_eco1.toml`` and its ``--release`` run, the own checks on the ECO, ``make views-eco1``, the DRC seeds, and the clean rebuild of both releases in one ``make signoff``. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route.
+When this record was written the second run of attempt 2 was routing, so nothing that needs the ECO's routed database had run: the sign-off run of ``signoff/tjb_eco1.toml`` and its ``--release`` run, the own checks on the ECO, ``make views-eco1``, the DRC seeds, and the clean rebuild of both releases in one ``make signoff``. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route.

@@ -38,9 +38,10 @@ It is made as a placement ECO on release 1.0's final database, not a metal-only 
 
 Status (run 16, on run 15's database; `runs/16_eco1.rst`):
 
-* Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
-* Open: the ECO's route. Its first pass routed the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231, in 24 minutes. The repair passes then brought 5,277 markers down to 98 after nine passes and stalled near 100 (runs/16, attempt 1), so the ECO has no routed database yet, and none of its layout, timing or deck checks has run. Attempt 2 of the route is committed but not run. Release 1.1 is not signed off.
-* Not run yet: the ECO's sign-off run and `--release` run, its own checks, its views, the DRC windows with further seeds, and the rebuild of both releases from a fresh clone in one `make signoff`.
+* Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol` and two bursts cut by a core reset in `reset_core`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
+* Route: its first pass routes the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231, in 24 minutes. Attempt 1's repair passes stalled near 100 markers. Attempt 2, with larger tiles and ripups near the markers, reached 0 markers after six passes (2 hours 11 minutes, 37.9 GB at the peak), and then stopped on two open supply pins of the new output flop, which the edit stage had left locked. The lock is now cleared, and the route was started again (runs/16).
+* Open: the ECO has no routed database yet, so none of its layout, timing or deck checks has run. Release 1.1 is not signed off.
+* Not run yet: the ECO's sign-off run and `--release` run, its own checks, its views, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`.
 
 ## RTL freeze
 
@@ -95,6 +96,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make views` | abstract LEF, netlist, functional and shift-mode SDC, a Liberty view and SPEF for each of SS, TT and FF, and shift-mode Liberty views at SS, TT and FF, under `build/flow/views/`, each read back by OpenSTA and Yosys (`doc/handoff.rst`) |
 | `make eco1-src`, `eco1-synth`, `eco1-edit`, `eco1`, `eco1-gds`, `eco1-image` | ECO 1 (release 1.1): the patched copy of the tree under `build/eco1/src/`, its synthesis, the edited and the routed database, the GDS and the picture under `build/eco1/` |
 | `make views-eco1`, `own-checks-eco1` | the hand-off views of the ECO's database under `build/eco1/views/`, and the own checks on it |
+| `make drc-windows-eco1` | the sign-off's DRC check alone on the ECO's GDS with twelve seeds (three runs at a time, two cores each, into `build/signoff/eco1_drc/`), then `scripts/drc_windows.py`, which names each seed's windows and fails when a window whose clip holds layout was drawn by none |
 | `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full` beside the ECO stage, `make own-checks`, then `signoff run signoff/tjb_eco1.toml` into `build/signoff/eco1` and `make own-checks-eco1` |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
