@@ -69,7 +69,59 @@ Attempt 2 adds tiles of 28 and 35 gcells (only lines at multiples of 420 gcells,
     unconnected supply pin u_jet_sort.data_q\[52\]$_DFF_P_/VSS
     Error: eco1.tcl, 237 2 supply pins are unconnected
 
-The pass on tiles of 35 gcells took 24 minutes and the peak memory of the route, 37.9 GB. The route itself was clean, but the supply check after it failed, and the stage wrote no database. The edit stage locks every cell of release 1.0 for the repairs, and its hold repair locks each endpoint's cell again after putting a buffer in front of it. One endpoint was the new output flop ``u_jet_sort.data_q[52]``, which was then locked when the fill step's ``global_connect`` skipped it (``ODB-0383``), so its supply pins stayed open. The edit stage now clears every lock after the repairs and checks the supplies itself, and the route stage keeps the block when any check after the route fails. The run was started again with those changes. The lock is the only change to the edited database, and the router does not read it, so the route is expected to repeat.
+The pass on tiles of 35 gcells took 24 minutes and the peak memory of the route, 37.9 GB. The route itself was clean, but the supply check after it failed, and the stage wrote no database. The edit stage locks every cell of release 1.0 for the repairs, and its hold repair locks each endpoint's cell again after putting a buffer in front of it. One endpoint was the new output flop ``u_jet_sort.data_q[52]``, which was then locked when the fill step's ``global_connect`` skipped it (``ODB-0383``), so its supply pins stayed open. The edit stage now clears every lock after the repairs and checks the supplies itself, and the route stage keeps the block when any check after the route fails. The run was started again with those changes. Every pass gave the same marker count again (0 after the sixth pass, 8,720 s from pin access, on a machine that ran about 14% slower), and the stage wrote the routed, extracted and final databases. The whole ``make eco1 eco1-gds eco1-image`` took 2 hours 41 minutes, of which the route process took 2 hours 31 minutes (9,077 s). Attempt 2 is the first incremental route of the ECO that finished, so no whole-block route was needed::
+
+    ECO 1, routed and extracted, slow corner: setup WNS 5.1 ps, TNS 0.0 ps, hold WNS 23.1 ps, TNS 0.0 ps
+    ECO 1, routed and extracted, fast corner: setup WNS 325.7 ps, TNS 0.0 ps, hold WNS 2.4 ps, TNS 0.0 ps
+
+Sign-off, in part
+-----------------
+
+On the ECO's final database, ``signoff run signoff/tjb_eco1.toml --only frozen,goals,equiv,structure,routing,corners,parasitics,slack,clocks,electrical -j 8`` passed frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical, and failed goals. The goal misses are the limits' bench and outline figures, which that subset does not measure, and one of the ECO's own goals::
+
+    fail nets_rerouted: 4329 (at most 1750)
+
+The figures beside release 1.0's, from the same sign-off checks (run 15's sign-off run for release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - Cells added, removed, moved, resized
+     -
+     - 67, 1, 0, 0
+   * - Nets rerouted
+     -
+     - 4,329
+   * - Setup, functional, SS / TT / FF (ps)
+     - +12.4 / +220.7 / +325.2
+     - +5.1 / +221.2 / +325.7
+   * - Hold, functional, SS / TT / FF (ps)
+     - +23.3 / +12.0 / +3.6
+     - +23.1 / +11.8 / +2.4
+   * - Setup, shift, SS / TT / FF (ps)
+     - +2,523.0 / +2,578.2 / +2,609.7
+     - +2,523.0 / +2,578.2 / +2,609.7
+   * - Clock skew, port-register skew (ps)
+     - 62.1, 21.4
+     - 61.9, 21.6
+   * - Clock-pin slew at TT (ps)
+     - 40.4
+     - 40.3
+   * - Wire length (um), vias
+     - 635,035, 951,211
+     - 635,797, 952,433
+
+The worst SS setup path of the ECO runs from ``u_frame.phase_locked`` through the window-counter decode and two fanout buffers to ``u_jet_sort.data_q[18]`` (+5.1 ps). The copied cones repeat that decode and read ``phase_locked`` directly, so its output net went from 12 loads in release 1.0 to 17, which slows every path behind it. FF hold fell by 1.2 ps. Every timing figure in the table is within the limits. The picture of the routed ECO is ``runs/16_eco1.png`` (written by ``flow/eco1_image.tcl``).
+
+The nets rerouted are the 591 nets that the route had to route and the nets that the repair passes ripped up around the markers, which the specification's goal of 1,750 (2% of the nets) did not allow for. The goal is missed, so the ECO is not signed off. A pending entry can't stand in for it, because the sign-off's pending list may only gain rows for faults of the command. A route that keeps the repair to the markers' own nets, or a goal whose derivation counts the repair's ripups, is the next work.
+
+Views
+-----
+
+``make views-eco1`` wrote the hand-off views of the ECO's database in 10 minutes 31 seconds and read them back: 255 ports, 88,090 instances and 87,665 nets, and every functional view times 53 ``jet_data`` bits from ``clk``, bit 52 included, with bits 63 to 53 constant. The SS session's slack was +5.1 ps setup and +25.5 ps hold without port drivers, and the shift sessions gave +2,523.7, +2,578.2 and +2,609.7 ps setup and +25.5, +13.1 and +4.1 ps hold at SS, TT and FF.
 
 Function checks
 ---------------
@@ -86,4 +138,4 @@ The sign-off's DRC deck draws 52 of the die's 260 windows, weighted toward windo
 Not run
 -------
 
-When this record was written the second run of attempt 2 was routing, so nothing that needs the ECO's routed database had run: the sign-off run of ``signoff/tjb_eco1.toml`` and its ``--release`` run, the own checks on the ECO, ``make views-eco1``, the DRC seeds, and the clean rebuild of both releases in one ``make signoff``. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route.
+The rest of the ECO's sign-off run (function checks on the final netlist, gatesim, placement, grid, power, IR, DRC, LVS, SDC checks and record) and its ``--release`` run, the own checks on the ECO, the DRC seeds (``make drc-windows-eco1``), and the clean rebuild of both releases in one ``make signoff`` have not run. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route. The ECO's sign-off figures above come from the partial run only and are not recorded in ``runs/signoff.csv``.

@@ -178,11 +178,11 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - 15_clean_rebuild.rst
    * - 16
      - 22
-     - ECO 1 on run 15's database: edit stage (67 cells added, none moved, equivalence with the patched RTL proved), incremental route attempt 1 (591 nets routed over every tile without DRT-1231, repair stalled) and attempt 2 (0 markers after six passes, stopped by two open supply pins of a locked new flop, started again with the fix), function checks on the patched copy
-     - +12.4 on the edited database's estimate
+     - ECO 1 on run 15's database: edit stage (67 cells added, none moved, equivalence with the patched RTL proved), incremental route attempt 1 (591 nets routed over every tile without DRT-1231, repair stalled) and attempt 2 (0 markers after six passes; the first run stopped on two open supply pins of a locked new flop, the second finished in 2 h 31 min), sign-off in part (nine checks pass, the nets-rerouted goal fails at 4,329), views, function checks on the patched copy
+     - +5.1 extracted (+12.4 on the edited database's estimate)
      - 0
-     - 23.3 / 3.6 (SS / FF, edited database's estimate)
+     - 23.1 / 2.4 (SS / FF, extracted)
      -
-     - router: 5,277 markers after the first pass; attempt 1 98 after nine repair passes, attempt 2 0 after six
+     - router: 5,277 markers after the first pass; attempt 1 98 after nine repair passes, attempt 2 0 after six; sign-off routing 0
      - 13,889 (release 1.0) and the ECO's 67 cells
      - 16_eco1.rst
