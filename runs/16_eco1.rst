@@ -135,7 +135,12 @@ DRC windows
 
 The sign-off's DRC deck draws 52 of the die's 260 windows, weighted toward windows with layout, and the same seed draws the same windows again. Windows are the die cut into 20 x 13 (9.828 x 9.471 um). Each draw's window files were read and the run stopped before the deck, for seeds 0 to 160 on release 1.0's GDS. Twelve seeds (0, 77, 20, 21, 18, 101, 148, 131, 66, 94, 116 and 139) draw all 233 windows that any seed drew. Windows (14,11) and (14,12), on the notch's edge, were never drawn, and neither can any of the 25 windows inside the notch be told apart, since their files hold only a tap cell borrowed from outside. The deck has not been run on those seeds yet, and the draw on the ECO's GDS has to be read again, because the draw follows the layout.
 
+Own checks
+----------
+
+``make own-checks-eco1`` passed on the ECO's final database (OWN CHECKS PASS). The scan shift ran through the eight chains of 2,241, 2,241, 2,241, 2,242, 2,243, 2,243, 2,241 and 370 flops, the new flops included, in 6,762 shift cycles with no memory word changed. The four-state simulation left no edge unknown in the RTL or the netlist (0 of 8,620). SLVT share was 12.10% and utilization of the L 65.2%, and every lane register lay within 2 um of its site (farthest 1.1 um).
+
 Not run
 -------
 
-The rest of the ECO's sign-off run (function checks on the final netlist, gatesim, placement, grid, power, IR, DRC, LVS, SDC checks and record) and its ``--release`` run, the own checks on the ECO, the DRC seeds (``make drc-windows-eco1``), and the clean rebuild of both releases in one ``make signoff`` have not run. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route. The ECO's sign-off figures above come from the partial run only and are not recorded in ``runs/signoff.csv``.
+The rest of the ECO's sign-off run (function checks on the final netlist, gatesim, placement, grid, power, IR, DRC, LVS, SDC checks and record) and its ``--release`` run, the DRC seeds (``make drc-windows-eco1``), and the clean rebuild of both releases in one ``make signoff`` have not run. That rebuild was started in a fresh clone of commit dabff9e and held after its detailed route (about two hours, 0 violations) to leave the memory to this route. The ECO's sign-off figures above come from the partial run only and are not recorded in ``runs/signoff.csv``.

@@ -40,9 +40,9 @@ Status (run 16, on run 15's database; `runs/16_eco1.rst`):
 
 * Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol` and two bursts cut by a core reset in `reset_core`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
 * Route: its first pass routes the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231. Attempt 1's repair passes stalled near 100 markers. Attempt 2, with larger tiles and ripups near the markers, reached 0 markers after six passes, and its route process took 2 hours 31 minutes (37.9 GB at the peak). No whole-block route was needed.
-* Sign-off in part, on the ECO's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view.
+* Sign-off in part, on the ECO's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
 * Open: the ECO's own goal on nets rerouted fails (4,329 against at most 1,750), because the repair passes ripped up nets around the markers. Release 1.1 is not signed off.
-* Not run yet: the rest of the ECO's sign-off run and its `--release` run, its own checks, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`.
+* Not run yet: the rest of the ECO's sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`.
 
 ## RTL freeze
 
