@@ -294,6 +294,8 @@ Each reset is synchronized in its own clock domain. The minimum lengths below an
 
 Assertion is asynchronous, so the views give the resets no hold arc. Besides its synchronizer, each reset pin gates the write and chip enables of its domain's memories directly (``rst_n`` at the track buffer and the neighbour-list RAMs, ``ring_rst_n`` at the weight RAM's write port), and in the functional views the setup arcs include those paths. In shift mode ``scan_en`` blocks the enables, and the arcs end at the synchronizers. The block's own constraints bound both reset paths by one period of their clock with ``set_max_delay``, which a timing view cannot carry.
 
+Load the weights after ``rst_n`` has risen and ``STATUS`` bit 8 reads 1. Writes before that are dropped. ``CTRL`` must be written again after a ring reset, and the events until that write reaches the core use set 0 with the jet output enabled.
+
 Scan
 ----
 

@@ -197,7 +197,7 @@ Bytes       Content                            Order
 95          ``threshold``                      signed
 ==========  =================================  ==========================================
 
-Each event uses one set for its whole network, shifts and threshold. The set is the value of ``CTRL.set`` that the core last pulled before the event entered its second window (see Settings transfer). A write to a set that is guarded is dropped and counted in ``STATUS.dropped_writes``. A set is guarded while it is the ring's ``CTRL.set``, while it is the value last presented to the core, and while the core reports it in use. The core reports in use its current selection and the set of every event in its second, third and fourth window. After a ring reset, every set is guarded until the first status transfer after that reset has completed.
+Each event uses one set for its whole network, shifts and threshold. The set is the value of ``CTRL.set`` that the core last pulled before the event entered its second window (see Settings transfer). A write to a set that is guarded is dropped and counted in ``STATUS.dropped_writes``. A set is guarded while it is the ring's ``CTRL.set``, while it is the value last presented to the core, and while the core reports it in use. The core reports in use the set that it last pulled and the set of every event in its second, third and fourth window. After a ring reset, every set is guarded until the first status transfer after that reset has completed. Load the weights after ``rst_n`` has risen and ``STATUS`` bit 8 reads 1. Writes before that are dropped.
 
 Register ring
 -------------
@@ -223,7 +223,7 @@ A word with ``ring_in_valid`` is handled as follows and leaves on ``ring_out`` t
 Register map
 ~~~~~~~~~~~~
 
-Reads of unlisted addresses return zero, and writes to them and to read-only registers are ignored (the word still comes back with ``done`` set).
+Reads of unlisted addresses return zero, and writes to them and to read-only registers are ignored (the word still comes back with ``done`` set). Bits outside the listed fields read 0, and writes to them are ignored.
 
 =======  ============  ====  =======  ==================================================================
 Address  Name          Type  Reset    Fields
@@ -247,12 +247,13 @@ Address  Name          Type  Reset    Fields
 * A write of ``WDATA_HI`` writes ``{WDATA_HI, WDATA_LO}`` into weight word ``WADDR`` in the same ring cycle, unless the word's set (``WADDR`` bits 6:4) is guarded, in which case it is dropped and ``dropped_writes`` (8 bits, wraps) counts it. ``WADDR`` advances in both cases.
 * ``STATUS`` bits 7:0 read all ones until a status transfer has completed after the ring reset.
 * ``edge_overflow`` (sticky) is set if an accepted edge ever found the union-find queue full, and ``edge_peak`` is the largest queue occupancy seen. ``schedule_error`` (sticky) is set if two users ever claimed one memory port in one cycle or the union-find was still busy when its labels were taken. Neither can happen by design, and they are there for test. All three, and the error counters, are the values of the last status transfer, and the core reset clears them.
+* ``STATUS`` bits 16:9, ``ERRORS0`` and ``ERRORS1`` are undefined until the first status transfer after power-up.
 * The weight RAM has no reset and no read-back. The core reset and the ring reset leave its contents.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
-Once in every window a four-phase transfer falls due at window cycle 8 of the free-running counter (phased or not). It starts then if the previous transfer has ended and the acknowledge is low, and otherwise as soon as both hold, within the same window. The core raises no request in the first 40 cycles after its reset ends, and a transfer that falls due in them starts when they have passed. In the transfer the core raises a request with its status (sets in use, error counters, flags), the ring station answers with ``CTRL.set`` and ``CTRL.jet_enable``, and both halves then return to idle. The core applies the pulled settings at the next window boundary: the event entering its second window takes the pulled set. A transfer takes about 8 ring cycles, so it ends well inside the window. After the core reset the core uses set 0 with the jet output enabled until its first transfer completes.
+Once in every window a four-phase transfer falls due at window cycle 8 of the free-running counter (phased or not). It starts then if the previous transfer has ended and the acknowledge is low, and otherwise as soon as both hold, within the same window. The cycle of the phasing word is window cycle 0, so no transfer falls due in it. The core raises no request in the first 40 cycles after its reset ends, and a transfer that falls due in them starts when they have passed. In the transfer the core raises a request with its status (sets in use, error counters, flags), the ring station answers with ``CTRL.set`` and ``CTRL.jet_enable``, and both halves then return to idle. The core applies the pulled settings at the next window boundary: the event entering its second window takes the pulled set. A transfer takes about 8 ring cycles, so it ends well inside the window. After the core reset the core uses set 0 with the jet output enabled until its first transfer completes.
 
 Resets
 ------
@@ -270,12 +271,14 @@ Reset               Minimum length            Effect
                                               every set is guarded until the next status transfer, words
                                               on the ring are dropped and ``ring_out_valid`` is low, and
                                               the ring half of the transfer returns to idle. The core goes
-                                              on with the settings it last pulled.
+                                              on with the settings it last pulled until the next transfer,
+                                              at most one window after the reset ends, which carries
+                                              ``CTRL``'s reset value (set 0, output enabled).
 ==================  ========================  ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset. A reset is synchronized in its own clock domain, so it takes effect and ends three cycles of that clock after its pin changes. The first track word accepted after ``rst_n`` rises is the one sampled at the fourth rising edge of ``clk`` after the rise, and the first ring word accepted after ``ring_rst_n`` rises is the one sampled at the fourth rising edge of ``ring_clk``. Words before them are ignored and not counted. Either reset may come at any time, alone or with the other, and the two halves of the settings transfer come back in step, so the first transfer after any reset carries the current values.
 
-A core reset alone may cut a settings transfer in any of its cycles. The ring drops the acknowledge of the cut transfer within about 45 ns of the fall of ``rst_n``, before the hold-off ends, so the first request after the reset always rises 44 cycles after ``rst_n`` rises and is never held over to a later window. The core holds the answer at most 91 cycles after the rise (104 with a metastable sample in both synchronizers), and the first window boundary of any event after the reset comes at least 508 cycles after the rise. An event whose ``trk_first`` is on the pins within 34 cycles of the rise therefore takes the ``CTRL.set`` and ``CTRL.jet_enable`` that the station holds when it answers the first request after the reset. A later event takes the last transfer before its second window, as usual. No event after a core reset takes the reset value (set 0) unless the station answers with it, which needs a ring reset or a ``CTRL`` write near that request (see Where requests meet).
+A core reset alone may cut a settings transfer in any of its cycles. The ring drops the acknowledge of the cut transfer within about 45 ns of the fall of ``rst_n``, before the hold-off ends, so the first request after the reset always rises 44 cycles after ``rst_n`` rises and is never held over to a later window. The core holds the answer at most 91 cycles after the rise (104 with a metastable sample in both synchronizers), and the first window boundary of any event after the reset comes at least 508 cycles after the rise. An event whose ``trk_first`` is on the pins within 34 cycles of the rise therefore takes the ``CTRL.set`` that the station holds when it answers the first request after the reset. A later event takes the last transfer before its second window, as usual. No event after a core reset takes the reset value (set 0) unless the station answers with it, which needs a ring reset or a ``CTRL`` write near that request (see Where requests meet).
 
 A low ``ring_rst_n`` blocks the weight RAM's write port at once, before the reset takes effect in the station. A weight write whose ``WDATA_HI`` word is sampled in the two ``ring_clk`` cycles before ``ring_rst_n`` falls, or after the fall but before the reset takes effect, can therefore be lost or leave its word undefined, and must be written again.
 

@@ -111,7 +111,7 @@ The weight broadcast is an equal-latency register tree (one register at the RAM 
 Union-find
 ~~~~~~~~~~
 
-Accepted edges enter a queue, because the lanes cannot stall. An edge (i, j) takes two cycles: the first reads both labels and takes the smaller, and the second compares all 32 labels with the larger and writes the smaller into every match. The next edge is read only after the write. The queue depth follows the lane count, ``2 * MAC_LANES - 4`` entries, because the lanes deliver ``MAC_LANES`` edges per 44 cycles and union-find retires 22. With every edge accepted the backlog peaks at 11 entries at 22 lanes, 26 at 24 and 37 at 26, and reaches 48 at 28 lanes, where a queue of ``2 * MAC_LANES - 8`` entries overflowed in the union-find unit test. At cycle 160 of W3 the jet builder takes a copy of the 32 labels and the table returns to ``label[i] = i``.
+Accepted edges enter a queue, because the lanes cannot stall. An edge (i, j) takes two cycles: the first reads both labels and takes the smaller, and the second compares all 32 labels with the larger and writes the smaller into every match. The next edge is read only after the write. The queue depth follows the lane count, ``2 * MAC_LANES - 4`` entries, because the lanes deliver ``MAC_LANES`` edges per 44 cycles and union-find retires 22. With every edge accepted the backlog peaks at 11 entries at 22 lanes, 26 at 24 and 37 at 26, and reaches 46 at 28 lanes. At cycle 160 of W3 the jet builder takes a copy of the 32 labels and the table returns to ``label[i] = i``.
 
 Jets
 ~~~~
