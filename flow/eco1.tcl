@@ -30,204 +30,521 @@ if {[info exists ::env(TJB_ECO1_FINAL_ODB)]} {
 }
 
 # ROUTING
-# Only the nets without wires are routed. The router's first pass walks every tile of
-# the loaded block, and a tile takes every pin that a wire of its net meets inside it,
-# offering only the pin's access points inside the tile. Where a wire meets a pin's M2
-# shape in one tile while the pin's access points all lie in the next, the route stops
-# with DRT-1231 (run 14). The route therefore keeps to tiles of 7 gcells from the grid's
-# origin, and multiples of them, and the nets with such a joint on those tile edges lose
-# their wires and are routed again with the changed ones.
-if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
-    open_database $::env(TJB_ECO1_ROUTE_ODB)
-    set block [ord::get_db_block]
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set tile 7
+# Only the changed nets are routed, and every other net keeps its wires. The router's
+# repair rips up any loaded net that meets a marker, and a route of the loaded block
+# stops with DRT-1231 where a tile's edge falls between a pin's wire joint and its access
+# points (run 14). The changed nets are therefore routed in a scratch block read from
+# the edited block's DEF, in which every other routed net is special, with its shapes as
+# special wires that the router keeps. Their wires are then written into the edited
+# block, and the router's checker reads that block afresh. The scratch router misses some
+# corner spacings to special wires, so a new marker at a routed net frees the held nets
+# near it for the next round, within a margin that grows by 0.06 um a round.
 
-    pin_access
-    set gcell_grid [$block getGCellGrid]
-    if {$gcell_grid eq "NULL"} {
-        error "the ECO database has no gcell grid"
-    }
-    proc grid_origin {lines} {
-        set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
-        for {set index 2} {$index < [llength $lines] - 1} {incr index} {
-            if {[lindex $lines $index] - [lindex $lines $index-1] != $step} {
-                error "the gcell grid is not uniform"
-            }
+# Wires as lists of the decoder's operations, net by net
+proc wire_operations {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set operations {}
+    set x 0
+    set y 0
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
         }
-        return [list [lindex $lines 0] $step]
+        switch $opcode \
+            $odb::dbWireDecoder_PATH {
+                lappend operations [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+            } $odb::dbWireDecoder_JUNCTION {
+                lappend operations [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+            } $odb::dbWireDecoder_SHORT {
+                lappend operations [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+            } $odb::dbWireDecoder_VWIRE {
+                lappend operations [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+            } $odb::dbWireDecoder_POINT {
+                lassign [$decoder getPoint] x y
+                lappend operations [list point [$decoder getJunctionId] $x $y]
+            } $odb::dbWireDecoder_POINT_EXT {
+                lassign [$decoder getPoint_ext] x y extension
+                lappend operations [list point_ext [$decoder getJunctionId] $x $y $extension]
+            } $odb::dbWireDecoder_VIA {
+                lappend operations [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+            } $odb::dbWireDecoder_TECH_VIA {
+                lappend operations [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+            } $odb::dbWireDecoder_RECT {
+                lappend operations [list rect]
+            } $odb::dbWireDecoder_ITERM {
+                set iterm [$decoder getITerm]
+                lappend operations [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            } $odb::dbWireDecoder_BTERM {
+                lappend operations [list bterm [[$decoder getBTerm] getName]]
+            } $odb::dbWireDecoder_RULE {
+                lappend operations [list rule [[[$decoder getRule] getNonDefaultRule] getName]]
+            } default {
+                error "ECO1: opcode $opcode on [$net getName] is not handled"
+            }
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && [$decoder getColor] ne "NULL"} {
+            error "ECO1: [$net getName] has a coloured shape"
+        }
     }
-    lassign [grid_origin [$gcell_grid getGridX]] grid_x0 grid_dx
-    lassign [grid_origin [$gcell_grid getGridY]] grid_y0 grid_dy
-    proc tile_of {x y} {
-        global grid_x0 grid_dx grid_y0 grid_dy tile
-        return [list [expr {(($x - $grid_x0) / $grid_dx) / $tile}] [expr {(($y - $grid_y0) / $grid_dy) / $tile}]]
-    }
+    return $operations
+}
 
-    set m2_shapes {}
-    proc m2_shapes {mterm} {
-        global m2_shapes
-        set key [[$mterm getMaster] getName]/[$mterm getName]
-        if {![dict exists $m2_shapes $key]} {
-            set rects {}
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    set layer [$box getTechLayer]
-                    if {$layer ne "NULL" && [$layer getName] eq "M2"} {
-                        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    }
+# The decoder can't return a patch's offsets, so they are read from the DEF, where the
+# patches of each net come in the decoder's order
+proc fill_patches {net_name operations file} {
+    global def_patches
+    if {![info exists def_patches]} {
+        set def_patches {}
+        set stream [open $file]
+        set in_nets 0
+        set name ""
+        while {[gets $stream line] >= 0} {
+            if {[string match "NETS *" $line]} {
+                set in_nets 1
+            } elseif {[string match "END NETS*" $line]} {
+                break
+            } elseif {$in_nets} {
+                regexp {^\s*- (\S+)} $line match name
+                foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
+                    dict lappend def_patches $name [list rect $x0 $y0 $x1 $y1]
                 }
             }
-            dict set m2_shapes $key $rects
         }
-        return [dict get $m2_shapes $key]
+        close $stream
     }
-    proc placed {inst x y} {
-        set master [$inst getMaster]
-        set box [$inst getBBox]
-        switch [$inst getOrient] {
-            R0 { }
-            MX { set y [expr {[$master getHeight] - $y}] }
-            MY { set x [expr {[$master getWidth] - $x}] }
-            R180 {
-                set x [expr {[$master getWidth] - $x}]
-                set y [expr {[$master getHeight] - $y}]
+    set patches {}
+    if {[dict exists $def_patches $net_name]} {
+        set patches [dict get $def_patches $net_name]
+    }
+    set filled {}
+    set index 0
+    foreach operation $operations {
+        if {$operation eq "rect"} {
+            if {$index >= [llength $patches]} {
+                error "ECO1: the DEF has fewer patches of $net_name than its wire"
             }
-            default { error "[$inst getName] has orientation [$inst getOrient]" }
+            set operation [lindex $patches $index]
+            incr index
         }
-        return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
+        lappend filled $operation
     }
+    if {$index != [llength $patches]} {
+        error "ECO1: the DEF has more patches of $net_name than its wire"
+    }
+    return $filled
+}
 
-    # Joints of M2 wires on pins' M2 shapes whose tiles hold none of the pin's access points
-    set joints 0
-    set apart {}
+# The wires are written again into a block whose ids differ, so instance pins, vias and
+# junctions are found by name and by the order of the points
+proc write_wire {net operations} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set junctions {}
+    set count [llength $operations]
+    for {set index 0} {$index < $count} {incr index} {
+        set operation [lindex $operations $index]
+        set rule ""
+        set next [lindex $operations $index+1]
+        if {[lindex $next 0] eq "rule"} {
+            set rule [$block findNonDefaultRule [lindex $next 1]]
+            if {$rule eq "NULL"} {
+                error "ECO1: rule [lindex $next 1] of [$net getName] is not in the block"
+            }
+        }
+        switch [lindex $operation 0] {
+            path {
+                lassign $operation kind layer type
+                set layer [$tech findLayer $layer]
+                if {$rule eq ""} {
+                    $encoder newPath $layer $type
+                } else {
+                    $encoder newPath $layer $type [$rule getLayerRule $layer]
+                }
+            }
+            junction {
+                lassign $operation kind junction layer type
+                if {$rule eq ""} {
+                    $encoder newPath [dict get $junctions $junction] $type
+                } else {
+                    $encoder newPath [dict get $junctions $junction] $type [$rule getLayerRule [$tech findLayer $layer]]
+                }
+            }
+            short {
+                lassign $operation kind junction layer type
+                $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer] $type
+            }
+            vwire {
+                lassign $operation kind junction layer type
+                $encoder newPathVirtualWire [dict get $junctions $junction] [$tech findLayer $layer] $type
+            }
+            point {
+                lassign $operation kind junction x y
+                dict set junctions $junction [$encoder addPoint $x $y]
+            }
+            point_ext {
+                lassign $operation kind junction x y extension
+                dict set junctions $junction [$encoder addPoint $x $y $extension]
+            }
+            via {
+                lassign $operation kind junction name
+                set via [$block findVia $name]
+                if {$via eq "NULL"} {
+                    error "ECO1: via $name of [$net getName] is not in the block"
+                }
+                dict set junctions $junction [$encoder addVia $via]
+            }
+            tech_via {
+                lassign $operation kind junction name
+                set via [$tech findVia $name]
+                if {$via eq "NULL"} {
+                    error "ECO1: via $name of [$net getName] is not in the technology"
+                }
+                dict set junctions $junction [$encoder addTechVia $via]
+            }
+            rect {
+                $encoder addRect {*}[lrange $operation 1 end]
+            }
+            iterm {
+                lassign $operation kind inst_name mterm_name
+                $encoder addITerm [[$block findInst $inst_name] findITerm $mterm_name]
+            }
+            bterm {
+                $encoder addBTerm [$block findBTerm [lindex $operation 1]]
+            }
+            rule { }
+        }
+    }
+    $encoder end
+}
+
+# Every routed net that is not freed becomes special, with its shapes as special wires
+proc hold_wires {freed} {
+    set block [ord::get_db_block]
+    set held 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {$wire eq "NULL"} {
             continue
         }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            foreach rect [m2_shapes [$iterm getMTerm]] {
-                lassign $rect x0 y0 x1 y1
-                lassign [placed $inst $x0 $y0] ax ay
-                lassign [placed $inst $x1 $y1] bx by
-                lappend pins [list $iterm [expr {min($ax, $bx)}] [expr {min($ay, $by)}] \
-                    [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
-            }
-        }
-        if {$pins eq ""} {
+        if {[dict exists $freed [$net getName]]} {
+            odb::dbWire_destroy $wire
             continue
         }
-        set wires {}
-        set paths [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
+        set special [odb::dbSWire_create $net ROUTED]
         $paths begin $wire
         while {[$paths getNextPath $path]} {
             while {[$paths getNextShape $path_shape]} {
                 set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
-                    set box [$shape getBox]
-                    lappend wires [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$shape isVia]} {
+                    set point [odb::dbWirePathShape_point_get $path_shape]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
                 }
             }
         }
-        foreach pin $pins {
-            lassign $pin iterm px0 py0 px1 py1
-            set served {}
-            foreach point [$iterm getPrefAccessPoints] {
-                lassign [$point getPoint] x y
-                dict set served [tile_of {*}[placed [$iterm getInst] $x $y]] 1
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr held
+    }
+    return $held
+}
+
+# Markers of the router's report, as boxes in database units with the nets they name
+proc read_markers {file} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set markers {}
+    set nets {}
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "*srcs:*" $line]} {
+            set nets [regexp -all -inline {net:(\S+)} $line]
+            set nets [lmap {match name} $nets {set name}]
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line match x0 y0 x1 y1]} {
+            lappend markers [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+                [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $nets]
+        }
+    }
+    close $stream
+    return $markers
+}
+
+# Held nets that a marker names or whose special wires come within the margin of it
+proc nets_at_markers {markers margin} {
+    if {[llength $markers] == 0} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set bin [expr {2 * $margin}]
+    set bins {}
+    set found {}
+    foreach marker $markers {
+        lassign $marker x0 y0 x1 y1 nets
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set found $name 1
             }
-            foreach rect $wires {
-                lassign $rect wx0 wy0 wx1 wy1
-                if {$wx1 <= $px0 || $wx0 >= $px1 || $wy1 <= $py0 || $wy0 >= $py1} {
-                    continue
-                }
-                lassign [tile_of [expr {max($wx0, $px0)}] [expr {max($wy0, $py0)}]] tx0 ty0
-                lassign [tile_of [expr {min($wx1, $px1) - 1}] [expr {min($wy1, $py1) - 1}]] tx1 ty1
-                set missing 0
-                for {set tx $tx0} {$tx <= $tx1} {incr tx} {
-                    for {set ty $ty0} {$ty <= $ty1} {incr ty} {
-                        if {![dict exists $served [list $tx $ty]]} {
-                            set missing 1
+        }
+        set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
+            for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
+                dict lappend bins [list $i $j] $box
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $found [$net getName]]} {
+            continue
+        }
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                set bx0 [$box xMin]
+                set by0 [$box yMin]
+                set bx1 [$box xMax]
+                set by1 [$box yMax]
+                set hit 0
+                for {set i [expr {$bx0 / $bin}]} {$i <= $bx1 / $bin && !$hit} {incr i} {
+                    for {set j [expr {$by0 / $bin}]} {$j <= $by1 / $bin && !$hit} {incr j} {
+                        if {![dict exists $bins [list $i $j]]} {
+                            continue
+                        }
+                        foreach near [dict get $bins [list $i $j]] {
+                            lassign $near x0 y0 x1 y1
+                            if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
+                                set hit 1
+                                break
+                            }
                         }
                     }
                 }
-                if {$missing} {
-                    incr joints
-                    dict set apart [$net getName] 1
+                if {$hit} {
+                    dict set found [$net getName] 1
+                    break
                 }
+            }
+            if {[dict exists $found [$net getName]]} {
+                break
             }
         }
     }
-    foreach name [dict keys $apart] {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
+    return [dict keys $found]
+}
+
+proc read_names {file} {
+    set names {}
+    if {[file exists $file]} {
+        set stream [open $file]
+        foreach name [split [read $stream] "\n"] {
+            if {$name ne ""} {
+                dict set names $name 1
+            }
+        }
+        close $stream
     }
-    set unrouted 0
+    return $names
+}
+
+# Held nets freed in the scratch block lose their special wires and are routed
+proc free_held {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+    }
+}
+
+# CHECK
+# The router keeps the block that it read first, so each check runs in a process of
+# its own
+if {[info exists ::env(TJB_ECO1_CHECK_ODB)]} {
+    read_db $::env(TJB_ECO1_CHECK_ODB)
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set die [[ord::get_db_block] getDieArea]
+    drt::check_drc_cmd $::env(TJB_ECO1_CHECK_REPORT) [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
+    exit
+}
+proc check_block {odb report} {
+    global script
+    write_db $odb
+    if {[catch {exec env TJB_ECO1_CHECK_ODB=$odb TJB_ECO1_CHECK_REPORT=$report \
+            openroad -no_init -threads $::env(NUM_CORES) -exit $script >& [file rootname $report].log} message]} {
+        error "ECO1: the check of $odb failed (see [file rootname $report].log)"
+    }
+    file delete $odb
+    return [read_markers $report]
+}
+
+# SCRATCH ROUTE
+# The scratch block holds the edited block's DEF. The nets without wires are routed with
+# the freed nets and the held nets near the given markers, and the rest are held.
+if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    read_def $::env(TJB_ECO1_SCRATCH_DEF)
+    read_constraints constraints/tjb_func.sdc
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron] * 6 / 100 * $::env(TJB_ECO1_ROUND)}]
+    set held [hold_wires [read_names $::env(TJB_ECO1_FREED)]]
+    set stream [open $::env(TJB_ECO1_MARKERS)]
+    set markers [read $stream]
+    close $stream
+    set near [nets_at_markers $markers $margin]
+    free_held $near
+    set stream [open $::env(TJB_ECO1_SCRATCH_FREED) w]
+    puts $stream [join $near "\n"]
+    close $stream
+    set free {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend free [$net getName]
         }
     }
-    puts "ECO1: $joints pin joints on tile edges, on [dict size $apart] nets, which lose their wires"
-    puts "ECO1: $unrouted nets to route"
-    set stream [open $eco/14_eco1_joint_nets.txt w]
-    puts $stream [join [lsort [dict keys $apart]] "\n"]
+    puts "ECO1 scratch: [expr {$held - [llength $near]}] nets held, [llength $near] more freed at [llength $markers] markers, [llength $free] nets to route"
+
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -allow_congestion -verbose
+    detailed_route -output_drc $::env(TJB_ECO1_SCRATCH_DRC) -verbose 1
+    set count [detailed_route_num_drvs]
+    puts "ECO1 scratch: $count markers"
+    set stream [open $::env(TJB_ECO1_SCRATCH_MARKERS) w]
+    if {$count > 0} {
+        puts $stream [read_markers $::env(TJB_ECO1_SCRATCH_DRC)]
+    }
     close $stream
 
-    # One pass that routes the nets without wires over every tile, then repair passes
-    # in tiles with markers only. Every pass keeps tile edges on multiples of 7 gcells
-    # from the origin. Tiles of 7, 14, 21, 28 and 35 gcells take turns, so that a marker
-    # on one size's edge lies inside another's; only lines at multiples of 420 gcells,
-    # beyond the die, are edges of them all. The costs follow the router's own schedule
-    # (shape cost 8, marker cost 32), and every third pass also rips up the nets near
-    # the markers, as the router's own schedule does to leave a stuck state. Run 16's
-    # first attempt, with ripups of marked nets only and sizes up to 28, stalled near
-    # 125 markers. Arguments: size, offset, maze iterations, DRC cost, marker cost,
-    # fixed-shape cost, marker decay, ripup mode (0 markers, 2 near markers, 3 nets
-    # without wires), follow guides.
+    # Wires of the routed nets
+    set def [file rootname $::env(TJB_ECO1_WIRES)].def
+    write_def $def
+    set stream [open $::env(TJB_ECO1_WIRES) w]
+    foreach name $free {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            error "ECO1: the scratch route left $name without wires"
+        }
+        puts $stream [list $name [fill_patches $name [wire_operations $net] $def]]
+    }
+    close $stream
+    exit
+}
+
+# ROUTE PROCESS
+if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
+    open_database $::env(TJB_ECO1_ROUTE_ODB)
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-M7 -clock M4-M7
     set start [clock seconds]
-    detailed_route -single_step_dr -output_drc $eco/reports/14_eco1_drc.rpt -verbose 1
-    drt::step_dr 7 0 3 8 0 8 0.95 3 1
-    set passes {}
-    set sizes {7 14 21 28 35}
-    set costs {
-        {8 16 8 32 16 0.95}
-        {8 16 16 32 24 0.95}
-        {16 16 32 64 80 0.95}
-        {16 32 64 128 400 0.99}
-        {32 64 128 256 800 0.999}
-    }
-    set index 0
-    foreach cost $costs {
-        lassign $cost maze_first maze_last drc marker fixed decay
-        foreach size $sizes {
-            set mode [expr {$index % 3 == 2 ? 2 : 0}]
-            set maze [expr {$mode == 2 ? $maze_last : $maze_first}]
-            lappend passes [list $size 0 $maze $drc $marker $fixed $decay $mode 0]
-            incr index
+
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend changed [$net getName]
         }
     }
-    foreach pass $passes {
-        if {[detailed_route_num_drvs] == 0} {
-            break
-        }
-        drt::step_dr {*}$pass
-        puts "ECO1 route pass $pass: [detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+    puts "ECO1: [llength $changed] nets to route"
+    set held_def $eco/14_eco1_held.def
+    write_def $held_def
+
+    # The checker's markers before the route are the release's, among them the false
+    # markers that it reports at its own tile edges
+    set before {}
+    foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_before.rpt] {
+        dict set before $marker 1
     }
-    drt::step_end
-    set markers [detailed_route_num_drvs]
-    puts "ECO1 detailed route: $markers violations after the last pass, [expr {[clock seconds] - $start}] s"
+    puts "ECO1: [dict size $before] markers of the checker before the route"
+
+    set freed {}
+    set markers {}
+    set clean 0
+    for {set round 1} {$round <= 6 && !$clean} {incr round} {
+        set stream [open $eco/14_eco1_freed.txt w]
+        puts $stream [join [dict keys $freed] "\n"]
+        close $stream
+        set stream [open $eco/14_eco1_markers.txt w]
+        puts $stream $markers
+        close $stream
+        set log $eco/logs/14_eco1_scratch_$round.log
+        if {[catch {exec env TJB_ECO1_ROUND=$round TJB_ECO1_SCRATCH_DEF=$held_def TJB_ECO1_FREED=$eco/14_eco1_freed.txt \
+                TJB_ECO1_MARKERS=$eco/14_eco1_markers.txt TJB_ECO1_SCRATCH_FREED=$eco/14_eco1_freed_$round.txt \
+                TJB_ECO1_WIRES=$eco/14_eco1_wires_$round.tcl TJB_ECO1_SCRATCH_DRC=$eco/reports/14_eco1_scratch_$round.rpt \
+                TJB_ECO1_SCRATCH_MARKERS=$eco/14_eco1_scratch_markers_$round.txt \
+                openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $log} message]} {
+            error "ECO1: scratch route $round failed (see $log)"
+        }
+        set stream [open $log]
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {^ECO1|DRT-0199|elapsed time = .*peak} $line]} {
+                puts "scratch $round: $line"
+            }
+        }
+        close $stream
+        set freed [dict merge $freed [read_names $eco/14_eco1_freed_$round.txt]]
+
+        # Wires into the edited block
+        set routed {}
+        set stream [open $eco/14_eco1_wires_$round.tcl]
+        while {[gets $stream line] >= 0} {
+            lassign $line name operations
+            write_wire [$block findNet $name] $operations
+            dict set routed $name 1
+        }
+        close $stream
+
+        # Markers for the next round: the router's own, and the checker's new ones that
+        # name a routed net
+        set stream [open $eco/14_eco1_scratch_markers_$round.txt]
+        set next [read $stream]
+        close $stream
+        set new 0
+        foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_$round.rpt] {
+            if {[dict exists $before $marker]} {
+                continue
+            }
+            foreach name [lindex $marker 4] {
+                if {[dict exists $routed $name]} {
+                    lappend next $marker
+                    incr new
+                    break
+                }
+            }
+        }
+        puts "ECO1 round $round: [dict size $routed] nets routed, [dict size $freed] of them freed, [llength $next] markers ($new new ones of the checker)"
+        if {[llength $next] == 0} {
+            set clean 1
+        }
+        set markers [concat $markers $next]
+    }
+    if {!$clean} {
+        error "ECO1: markers left after six rounds (see $eco/reports/14_eco1_check_[expr {$round - 1}].rpt)"
+    }
+    puts "ECO1 route: [dict size $routed] nets routed again, [llength $changed] changed and [dict size $freed] freed, [expr {[clock seconds] - $start}] s"
+    set stream [open $eco/14_eco1_routed_nets.txt w]
+    puts $stream [join [lsort [dict keys $routed]] "\n"]
+    close $stream
 
     # A failed block is kept for diagnosis
     global_connect
     if {[catch {
-        if {$markers > 0} {
-            error "the ECO's detailed route left $markers violations (see $eco/reports/14_eco1_drc.rpt)"
-        }
         if {![design_is_routed]} {
             error "the ECO left unrouted nets"
         }
@@ -302,7 +619,7 @@ if {$::env(TJB_ECO1_STAGE) eq "route"} {
         openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $log} result]
     set stream [open $log]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^ECO1[ :]|^\[ERROR|^Error|DRT-0199|^\[INFO DRT-0195\]|elapsed time} $line]} {
+        if {[regexp {^ECO1[ :]|^scratch|^\[ERROR|^Error} $line]} {
             puts "route: $line"
         }
     }
