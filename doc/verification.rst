@@ -162,6 +162,17 @@ Weaknesses
 * The verdict on mutant 30 of the default draw rests on the loader's slot order at 22 lanes, where every group gives lane 8 its own edge or invalid slot after any query slot that covers it. The probe ran at 22 lanes only.
 * The verdict on mutant 14 of the default draw assumes that the neighbour-list macro keeps its read data while it is not read, as the behavioural model in ``models/`` does. A macro that changes its output between reads would make that mutant visible, and the bench would then need a case for it.
 
+Unit testbenches
+----------------
+
+The unit testbenches in ``tests/unit/`` (``front``, ``back`` and ``mac``) were written with the first RTL of each unit and are not run by any make target or by CI. We ran them on the frozen RTL on 2026-12-27 with their own scripts, and most of them fail, each for a fault of the testbench. They are kept as they are, and the failures are listed here.
+
+* The memory wrappers gained a reset-pin input in commit 6fbe797, which gates their write and chip enables (specification, Memories). The benches of the track buffer and neighbour-list RAM (``front``, graph and memories), of the embedding RAM and the MAC array (``mac``, emb_ram and array) and of the weight RAM (``back``, settings) leave that pin unconnected, so no write reaches the model and the reads are unknown or zero. Icarus reports the floating port only with ``-Wall``, which the scripts don't pass.
+* With the pin connected, the settings bench still fails on seeds 2 and 3, because its reference keeps weight writes that a falling ``ring_rst_n`` may lose (interface note, Resets).
+* The union-find bench sizes its queue at ``2 * MAC_LANES - 8`` entries against the RTL's ``2 * MAC_LANES - 4``, so its flood check fails at every lane count. It also feeds edges in ascending lane order, unlike the score chain, and reads a peak of 48 at 28 lanes where the block reads 46.
+* The front-end unit Makefile creates its build folder only in its last target, so ``make`` in a clean checkout stops at the first Verilator build.
+* The jet build and sort bench, the ingest bench, the MAC lane and neighbour-sum benches and the lint targets pass.
+
 Release 1.1 (ECO 1)
 -------------------
 
