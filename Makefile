@@ -186,17 +186,14 @@ $(BUILD)/final/tjb.png $(BUILD)/final/tjb_small.png &: $(STAMPS)/final_image.in 
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
-# The own checks run after a failed sign-off run too, and the target then fails
-# Release 1.0 is signed off beside the ECO stage, and the ECO once it is built. A
-# failure of either still lets the other run, and the target then fails.
-SIGNOFF_BESIDE_JOBS ?= 6
+# The own checks run after a failed sign-off run too, and the target then fails. The
+# ECO is built before either sign-off run, because its route and its checks take
+# 17 GB or more, as a sign-off run does. A failure of either release still lets the
+# other one be signed off, and the target then fails.
 signoff: $(BUILD)/final/tjb.gds $(BUILD)/final/tjb.png
 	@mkdir -p build/signoff; status=0; \
-	( signoff run signoff/tjb.toml -j $(SIGNOFF_BESIDE_JOBS) --out build/signoff/full $(SIGNOFF_ARGS); \
-	  echo "exit $$?" ) > build/signoff/full.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory eco1-gds eco1-image || status=1; \
-	wait $$release; cat build/signoff/full.log; \
-	tail -1 build/signoff/full.log | grep -qx "exit 0" || status=1; \
+	signoff run signoff/tjb.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ -f $(ECO1)/final/tjb.gds ] && [ -f $(ECO1)/final/tjb.png ]; then \
 		signoff run signoff/tjb_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \

@@ -374,23 +374,106 @@ proc free_held {names} {
 
 # CHECK
 # The router keeps the block that it read first, so each check runs in a process of
-# its own
+# its own. A check of the whole die took over 18 GB, so only the boxes around the
+# changed nets are checked, piece by piece, and the global routes are dropped first.
 if {[info exists ::env(TJB_ECO1_CHECK_ODB)]} {
     read_db $::env(TJB_ECO1_CHECK_ODB)
+    foreach net [[ord::get_db_block] getNets] {
+        $net clearGuides
+    }
     set_routing_layers -signal M2-M7 -clock M4-M7
-    set die [[ord::get_db_block] getDieArea]
-    drt::check_drc_cmd $::env(TJB_ECO1_CHECK_REPORT) [$die xMin] [$die yMin] [$die xMax] [$die yMax] ""
+    set report [open $::env(TJB_ECO1_CHECK_REPORT) w]
+    set index 0
+    foreach box $::env(TJB_ECO1_CHECK_BOXES) {
+        set part $::env(TJB_ECO1_CHECK_REPORT).$index
+        drt::check_drc_cmd $part {*}$box ""
+        set stream [open $part]
+        puts -nonewline $report [read $stream]
+        close $stream
+        file delete $part
+        incr index
+    }
+    close $report
     exit
 }
-proc check_block {odb report} {
+proc check_block {odb report boxes} {
     global script
     write_db $odb
-    if {[catch {exec env TJB_ECO1_CHECK_ODB=$odb TJB_ECO1_CHECK_REPORT=$report \
+    if {[catch {exec env TJB_ECO1_CHECK_ODB=$odb TJB_ECO1_CHECK_REPORT=$report TJB_ECO1_CHECK_BOXES=$boxes \
             openroad -no_init -threads $::env(NUM_CORES) -exit $script >& [file rootname $report].log} message]} {
         error "ECO1: the check of $odb failed (see [file rootname $report].log)"
     }
     file delete $odb
     return [read_markers $report]
+}
+
+# Boxes of the changed nets' pins, 3 um wider on each side, merged where they overlap
+proc check_boxes {names} {
+    set block [ord::get_db_block]
+    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set box ""
+        foreach iterm [$net getITerms] {
+            set inst_box [[$iterm getInst] getBBox]
+            set pin [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+            if {$box eq ""} {
+                set box $pin
+            } else {
+                set box [list [expr {min([lindex $box 0], [lindex $pin 0])}] [expr {min([lindex $box 1], [lindex $pin 1])}] \
+                    [expr {max([lindex $box 2], [lindex $pin 2])}] [expr {max([lindex $box 3], [lindex $pin 3])}]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found && $box ne ""} {
+                set box [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+                    [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]
+            }
+        }
+        lassign $box x0 y0 x1 y1
+        lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    set merged 1
+    while {$merged} {
+        set merged 0
+        set result {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set joined 0
+            for {set index 0} {$index < [llength $result]} {incr index} {
+                lassign [lindex $result $index] u0 v0 u1 v1
+                if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                    lset result $index [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+                    set joined 1
+                    set merged 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend result $box
+            }
+        }
+        set boxes $result
+    }
+    # Pieces of at most 20 um a side keep the checker's memory small
+    set die [$block getDieArea]
+    set step [expr {20 * [$block getDbUnitsPerMicron]}]
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, [$die xMin])}]
+        set y0 [expr {max($y0, [$die yMin])}]
+        set x1 [expr {min($x1, [$die xMax])}]
+        set y1 [expr {min($y1, [$die yMax])}]
+        for {set x $x0} {$x < $x1} {incr x $step} {
+            for {set y $y0} {$y < $y1} {incr y $step} {
+                lappend pieces [list $x $y [expr {min($x + $step, $x1)}] [expr {min($y + $step, $y1)}]]
+            }
+        }
+    }
+    return $pieces
 }
 
 # SCRATCH ROUTE
@@ -402,7 +485,6 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
         read_lef $lef
     }
     read_def $::env(TJB_ECO1_SCRATCH_DEF)
-    read_constraints constraints/tjb_func.sdc
     set block [ord::get_db_block]
     set margin [expr {[$block getDbUnitsPerMicron] * 6 / 100 * $::env(TJB_ECO1_ROUND)}]
     set held [hold_wires [read_names $::env(TJB_ECO1_FREED)]]
@@ -422,9 +504,32 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     }
     puts "ECO1 scratch: [expr {$held - [llength $near]}] nets held, [llength $near] more freed at [llength $markers] markers, [llength $free] nets to route"
 
+    # The edited block's global routes, whose clock nets keep to M4-M7, guide the route
+    set guides {}
+    set stream [open $::env(TJB_ECO1_GUIDES)]
+    while {[gets $stream line] >= 0} {
+        dict set guides [lindex $line 0] [lindex $line 1]
+    }
+    close $stream
+    set tech [[ord::get_db] getTech]
+    set count 0
+    foreach name $free {
+        if {![dict exists $guides $name]} {
+            error "ECO1: $name has no global route"
+        }
+        set net [$block findNet $name]
+        foreach guide [dict get $guides $name] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested
+            set rect [odb::Rect]
+            $rect init $x0 $y0 $x1 $y1
+            set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+            odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $rect $congested
+            incr count
+        }
+    }
+    puts "ECO1 scratch: $count guides"
     set_routing_layers -signal M2-M7 -clock M4-M7
-    global_route -allow_congestion -verbose
-    detailed_route -output_drc $::env(TJB_ECO1_SCRATCH_DRC) -verbose 1
+    detailed_route -output_drc $::env(TJB_ECO1_SCRATCH_DRC) -droute_end_iter 10 -verbose 1
     set count [detailed_route_num_drvs]
     puts "ECO1 scratch: $count markers"
     set stream [open $::env(TJB_ECO1_SCRATCH_MARKERS) w]
@@ -464,11 +569,32 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
     puts "ECO1: [llength $changed] nets to route"
     set held_def $eco/14_eco1_held.def
     write_def $held_def
+    set stream [open $eco/14_eco1_guides.txt w]
+    foreach net [$block getNets] {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via_layer [$guide getViaLayer]
+            lappend guides [list [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        }
+        if {[llength $guides] > 0} {
+            puts $stream [list [$net getName] $guides]
+        }
+    }
+    close $stream
 
     # The checker's markers before the route are the release's, among them the false
     # markers that it reports at its own tile edges
+    set boxes [check_boxes $changed]
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) / pow([$block getDbUnitsPerMicron], 2)}]
+    }
+    puts [format "ECO1: %d pieces to check, %.0f um2" [llength $boxes] $area]
     set before {}
-    foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_before.rpt] {
+    foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_before.rpt $boxes] {
         dict set before $marker 1
     }
     puts "ECO1: [dict size $before] markers of the checker before the route"
@@ -484,7 +610,7 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
         puts $stream $markers
         close $stream
         set log $eco/logs/14_eco1_scratch_$round.log
-        if {[catch {exec env TJB_ECO1_ROUND=$round TJB_ECO1_SCRATCH_DEF=$held_def TJB_ECO1_FREED=$eco/14_eco1_freed.txt \
+        if {[catch {exec env TJB_ECO1_ROUND=$round TJB_ECO1_SCRATCH_DEF=$held_def TJB_ECO1_GUIDES=$eco/14_eco1_guides.txt TJB_ECO1_FREED=$eco/14_eco1_freed.txt \
                 TJB_ECO1_MARKERS=$eco/14_eco1_markers.txt TJB_ECO1_SCRATCH_FREED=$eco/14_eco1_freed_$round.txt \
                 TJB_ECO1_WIRES=$eco/14_eco1_wires_$round.tcl TJB_ECO1_SCRATCH_DRC=$eco/reports/14_eco1_scratch_$round.rpt \
                 TJB_ECO1_SCRATCH_MARKERS=$eco/14_eco1_scratch_markers_$round.txt \
@@ -516,7 +642,7 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
         set next [read $stream]
         close $stream
         set new 0
-        foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_$round.rpt] {
+        foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_$round.rpt $boxes] {
             if {[dict exists $before $marker]} {
                 continue
             }
