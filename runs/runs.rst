@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``). Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``), and run 17 that RTL again, from a clone of commit 286cabf. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router: 5,277 markers after the first pass; attempt 1 98 after nine repair passes, attempt 2 0 after six; sign-off routing 0
      - 13,889 (release 1.0) and the ECO's 67 cells
      - 16_eco1.rst
+   * - 17
+     - 22
+     - clean rebuild on a new machine through detailed routing (0 markers after five iterations, 2 h 24 min), release ECO stage not finished; trial of the held-wire ECO route on the routed database (round 1: 99 nets routed, 10 scratch markers, 57 new markers of the checker)
+     - +2.4 (routed, before the ECO stage)
+     - 0
+     - 22.4 / 2.9 (SS / FF, routed, before the ECO stage)
+     - 0
+     - router: 0 after detailed routing
+     -
+     - 17_new_machine.rst

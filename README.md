@@ -36,13 +36,14 @@ Release 1.1 adds a damaged-event flag: bit 52 of every jet word of an event, its
 
 It is made as a placement ECO on release 1.0's final database, not a metal-only one, because the block has no spare cells. The release-1.0 RTL, tests and scripts are not edited: the RTL, model and test changes are the patches in `eco/eco1/`, which `make eco1-src` applies to a copy of the tree. `flow/eco1_patch.py` reads the new registers' cones off the patched netlist and the release's, and `flow/eco1.tcl` adds them to the database with every release-1.0 cell locked, puts the five new flops on the scan chains and the clock tree, and routes the changed nets with every other wire kept. `signoff/tjb_eco1.toml` signs the ECO off with the same locked limits and a `[frozen]` table whose start is release 1.0's final database.
 
-Status (run 16, on run 15's database; `runs/16_eco1.rst`):
+Status (run 16 on run 15's database, `runs/16_eco1.rst`, and run 17, `runs/17_new_machine.rst`):
 
 * Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol` and two bursts cut by a core reset in `reset_core`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
-* Route: its first pass routes the 591 nets without wires (95 changed nets and 496 nets whose pin joints lie on the route's tile edges) over every tile with no DRT-1231. Attempt 1's repair passes stalled near 100 markers. Attempt 2, with larger tiles and ripups near the markers, reached 0 markers after six passes, and its route process took 2 hours 31 minutes (37.9 GB at the peak). No whole-block route was needed.
-* Sign-off in part, on the ECO's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
-* Open: the ECO's own goal on nets rerouted fails (4,329 against at most 1,750), because the repair passes ripped up nets around the markers. Release 1.1 is not signed off.
-* Not run yet: the rest of the ECO's sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`.
+* Route, run 16: the repair passes of an incremental route in the loaded block reached 0 markers in 2 hours 31 minutes, but ripped up 4,329 nets (591 routed on purpose, the rest around markers).
+* Route, run 17: the route stage was rewritten so that only the changed nets and the held nets at new markers are routed. The changed nets are routed in a scratch block in which every other routed net is held as special wires, their wires are copied back, and the router's checker reads the edited database afresh after each round (`flow/eco1.tcl`, specification, ECO 1, Routing and sign-off). A trial on run 17's routed database, before its release ECO stage, routed the 99 changed nets in round 1 with 10 markers left in the scratch block and 57 new markers of the checker, and freed 207 held nets for round 2, whose result is not recorded yet (`runs/17_new_machine.rst`).
+* Sign-off in part, on run 16's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
+* Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750), and the new route has not yet run on release 1.0's final database. Release 1.1 is not signed off.
+* Not run yet: the new route on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 started that rebuild on a new machine and reached the release ECO stage (`runs/17_new_machine.rst`).
 
 ## RTL freeze
 
@@ -98,7 +99,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make eco1-src`, `eco1-synth`, `eco1-edit`, `eco1`, `eco1-gds`, `eco1-image` | ECO 1 (release 1.1): the patched copy of the tree under `build/eco1/src/`, its synthesis, the edited and the routed database, the GDS and the picture under `build/eco1/` |
 | `make views-eco1`, `own-checks-eco1` | the hand-off views of the ECO's database under `build/eco1/views/`, and the own checks on it |
 | `make drc-windows-eco1` | the sign-off's DRC check alone on the ECO's GDS with twelve seeds (three runs at a time, two cores each, into `build/signoff/eco1_drc/`), then `scripts/drc_windows.py`, which names each seed's windows and fails when a window whose clip holds layout was drawn by none |
-| `make signoff` | every stage that changed, the whole `signoff run signoff/tjb.toml` into `build/signoff/full` beside the ECO stage, `make own-checks`, then `signoff run signoff/tjb_eco1.toml` into `build/signoff/eco1` and `make own-checks-eco1` |
+| `make signoff` | every stage that changed and ECO 1's GDS and picture, then the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, `make own-checks`, `signoff run signoff/tjb_eco1.toml` into `build/signoff/eco1` and `make own-checks-eco1`, one after the other |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
 | `make image`, `final-image` | the placed and the final layout pictures, each also 800 pixels wide with only the macros and the lane cells drawn |
