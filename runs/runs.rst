@@ -188,11 +188,11 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - 16_eco1.rst
    * - 17
      - 22
-     - clean rebuild on a new machine through detailed routing (0 markers after five iterations, 2 h 24 min), release ECO stage not finished; trial of the held-wire ECO route on the routed database (round 1: 99 nets routed, 10 scratch markers, 57 new markers of the checker)
-     - +2.4 (routed, before the ECO stage)
+     - clean rebuild on a new machine to the final database and GDS (not signed off); trial of the held-wire ECO route on the routed database before the ECO stage (round 1: 99 nets routed, 10 scratch markers, 57 new markers of the checker)
+     - +8.8 extracted, after the ECO stage
      - 0
-     - 22.4 / 2.9 (SS / FF, routed, before the ECO stage)
+     - 23.4 / 4.2 (SS / FF, extracted, after the ECO stage)
      - 0
-     - router: 0 after detailed routing
-     -
+     - router: 0 after detailed routing and after the ECO stage
+     - 13,890
      - 17_new_machine.rst

@@ -43,7 +43,7 @@ Status (run 16 on run 15's database, `runs/16_eco1.rst`, and run 17, `runs/17_ne
 * Route, run 17: the route stage was rewritten so that only the changed nets and the held nets at new markers are routed. The changed nets are routed in a scratch block in which every other routed net is held as special wires, their wires are copied back, and the router's checker reads the edited database afresh after each round (`flow/eco1.tcl`, specification, ECO 1, Routing and sign-off). A trial on run 17's routed database, before its release ECO stage, routed the 99 changed nets in round 1 with 10 markers left in the scratch block and 57 new markers of the checker, and freed 207 held nets for round 2, whose result is not recorded yet (`runs/17_new_machine.rst`).
 * Sign-off in part, on run 16's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
 * Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750), and the new route has not yet run on release 1.0's final database. Release 1.1 is not signed off.
-* Not run yet: the new route on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 started that rebuild on a new machine and reached the release ECO stage (`runs/17_new_machine.rst`).
+* Not run yet: the new route on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 rebuilt release 1.0 on a new machine to its final database and GDS (setup +8.8 ps at SS, hold +4.2 ps at FF after the ECO stage), with no sign-off run yet (`runs/17_new_machine.rst`).
 
 ## RTL freeze
 
