@@ -303,9 +303,9 @@ The new flops are scan flops (``SDFHx1``) and join the core-clock chains. Releas
 Routing and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
-* Only the changed nets are routed, and every net that the route does not need keeps its wires. The router's repair rips up any loaded net that meets a marker, and a route of the loaded release-1.0 database stops with DRT-1231 where a routing tile's edge falls between a pin's wire joint and its access points (run 14). The changed nets are therefore routed in a scratch block read from the edited database's DEF, in which every other routed net is special and its shapes are special wires that the router keeps. Their wires are then copied into the edited database, and the router's checker reads that database afresh. The scratch router misses some corner spacings to special wires, so a new marker at a routed net frees the held nets near it (within 0.06 um, then 0.12 um and so on), and all freed and changed nets are routed again in the next round, for at most six rounds. The stage records the nets rerouted and the route's time.
+* Only the changed nets are routed, and every net that the route does not need keeps its wires. The router's repair rips up any loaded net that meets a marker, and a route of the loaded release-1.0 database stops with DRT-1231 where a routing tile's edge falls between a pin's wire joint and its access points (run 14). The changed nets are therefore routed in a scratch block read from the edited database's DEF. With wires in the block, the router's first three passes are incremental: they keep every net that has wires and route only the nets without them, and the route ends after them, before any repair pass. The nets with a pin joint on a tile edge of those passes are held as special wires in the scratch block, so no tile meets such a joint, and the stage stops if a kept net's wires come out of the route changed. The routed wires are copied into the edited database, and the router's checker reads that database afresh. Every net that a marker of the scratch route or a new marker of the checker names loses its wires and is routed again in the next round, while every other net keeps the wires that it has, for at most six rounds. The stage records the nets rerouted and the route's time.
 * The five clock leaf nets that gain a sink lose their wires and are routed again. The stage reports the clock arrival of every sink on them, and of every port register, before and after the ECO.
 * New nets longer than the repair's limits get buffers from a repair run on the ECO database. The release-1.0 database has no slew, capacitance or timing miss, so that repair acts only where the ECO made one, and its buffers count among the cells added.
-* The ECO has its own sign-off configuration with the same locked limits, a ``[frozen]`` table whose start is release 1.0's final database, and goals for the cells added and the nets rerouted. At most 80 cells are added, which covers the cones' 40 to 70 cells and a few hold buffers, and only the tie cell is removed. No cell is moved or resized. At most 1,750 nets are routed again, 2% of the block's 87,654 nets, which covers the changed nets and the held nets that the rounds free. The bench runs the patched testbench on the patched RTL and on the ECO's netlist, and the equivalence checks compare the ECO's netlist with the patched RTL.
+* The ECO has its own sign-off configuration with the same locked limits, a ``[frozen]`` table whose start is release 1.0's final database, and goals for the cells added and the nets rerouted. At most 80 cells are added, which covers the cones' 40 to 70 cells and a few hold buffers, and only the tie cell is removed. No cell is moved or resized. At most 1,750 nets are routed again, 2% of the block's 87,654 nets, which covers the changed nets and the nets that the rounds' markers name. The bench runs the patched testbench on the patched RTL and on the ECO's netlist, and the equivalence checks compare the ECO's netlist with the patched RTL.
 * The structure check's list of constant outputs loses ``jet_data[52]``.
 * The hand-off views are written again from the ECO's database, so the Liberty views carry the arc from ``clk`` to ``jet_data[52]`` at every corner.

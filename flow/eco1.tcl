@@ -34,11 +34,14 @@ if {[info exists ::env(TJB_ECO1_FINAL_ODB)]} {
 # repair rips up any loaded net that meets a marker, and a route of the loaded block
 # stops with DRT-1231 where a tile's edge falls between a pin's wire joint and its access
 # points (run 14). The changed nets are therefore routed in a scratch block read from
-# the edited block's DEF, in which every other routed net is special, with its shapes as
-# special wires that the router keeps. Their wires are then written into the edited
-# block, and the router's checker reads that block afresh. The scratch router misses some
-# corner spacings to special wires, so a new marker at a routed net frees the held nets
-# near it for the next round, within a margin that grows by 0.06 um a round.
+# the edited block's DEF, in which the router's own incremental mode keeps every net
+# that has wires and routes only the nets without them, and the router stops after
+# those incremental passes, before any repair pass could rip up a loaded net. The nets
+# with a pin joint on a tile edge of those passes are held as special wires instead,
+# so that no tile meets such a joint. The routed wires are written into the edited
+# block and the router's checker reads it afresh. The nets that a marker names, routed
+# or loaded, lose their wires and are routed again in the next round, while every other
+# net keeps the wires that it has, for at most six rounds.
 
 # Wires as lists of the decoder's operations, net by net
 proc wire_operations {net} {
@@ -91,9 +94,9 @@ proc wire_operations {net} {
 }
 
 # The decoder can't return a patch's offsets, so they are read from the DEF, where the
-# patches of each net come in the decoder's order
+# patches of each net come in the decoder's order. Only the nets in patch_nets are read.
 proc fill_patches {net_name operations file} {
-    global def_patches
+    global def_patches patch_nets
     if {![info exists def_patches]} {
         set def_patches {}
         set stream [open $file]
@@ -106,6 +109,9 @@ proc fill_patches {net_name operations file} {
                 break
             } elseif {$in_nets} {
                 regexp {^\s*- (\S+)} $line match name
+                if {![dict exists $patch_nets $name]} {
+                    continue
+                }
                 foreach {match x0 y0 x1 y1} [regexp -all -inline {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line] {
                     dict lappend def_patches $name [list rect $x0 $y0 $x1 $y1]
                 }
@@ -225,8 +231,9 @@ proc write_wire {net operations} {
     $encoder end
 }
 
-# Every routed net that is not freed becomes special, with its shapes as special wires
-proc hold_wires {freed} {
+# Nets to route lose their wires, and the nets with a joint on a tile edge become special,
+# with their shapes as special wires. Every other net keeps its wires as they are.
+proc hold_wires {free special} {
     set block [ord::get_db_block]
     set held 0
     set paths [odb::dbWirePathItr]
@@ -237,11 +244,14 @@ proc hold_wires {freed} {
         if {$wire eq "NULL"} {
             continue
         }
-        if {[dict exists $freed [$net getName]]} {
+        if {[dict exists $free [$net getName]]} {
             odb::dbWire_destroy $wire
             continue
         }
-        set special [odb::dbSWire_create $net ROUTED]
+        if {![dict exists $special [$net getName]]} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
         $paths begin $wire
         while {[$paths getNextPath $path]} {
             while {[$paths getNextShape $path_shape]} {
@@ -252,9 +262,9 @@ proc hold_wires {freed} {
                     if {$via eq "NULL"} {
                         set via [$shape getVia]
                     }
-                    odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
                 } else {
-                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
                 }
             }
         }
@@ -284,68 +294,6 @@ proc read_markers {file} {
     return $markers
 }
 
-# Held nets that a marker names or whose special wires come within the margin of it
-proc nets_at_markers {markers margin} {
-    if {[llength $markers] == 0} {
-        return {}
-    }
-    set block [ord::get_db_block]
-    set bin [expr {2 * $margin}]
-    set bins {}
-    set found {}
-    foreach marker $markers {
-        lassign $marker x0 y0 x1 y1 nets
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set found $name 1
-            }
-        }
-        set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-        for {set i [expr {[lindex $box 0] / $bin}]} {$i <= [lindex $box 2] / $bin} {incr i} {
-            for {set j [expr {[lindex $box 1] / $bin}]} {$j <= [lindex $box 3] / $bin} {incr j} {
-                dict lappend bins [list $i $j] $box
-            }
-        }
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $found [$net getName]]} {
-            continue
-        }
-        foreach special [$net getSWires] {
-            foreach box [$special getWires] {
-                set bx0 [$box xMin]
-                set by0 [$box yMin]
-                set bx1 [$box xMax]
-                set by1 [$box yMax]
-                set hit 0
-                for {set i [expr {$bx0 / $bin}]} {$i <= $bx1 / $bin && !$hit} {incr i} {
-                    for {set j [expr {$by0 / $bin}]} {$j <= $by1 / $bin && !$hit} {incr j} {
-                        if {![dict exists $bins [list $i $j]]} {
-                            continue
-                        }
-                        foreach near [dict get $bins [list $i $j]] {
-                            lassign $near x0 y0 x1 y1
-                            if {$bx1 >= $x0 && $bx0 <= $x1 && $by1 >= $y0 && $by0 <= $y1} {
-                                set hit 1
-                                break
-                            }
-                        }
-                    }
-                }
-                if {$hit} {
-                    dict set found [$net getName] 1
-                    break
-                }
-            }
-            if {[dict exists $found [$net getName]]} {
-                break
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
 proc read_names {file} {
     set names {}
     if {[file exists $file]} {
@@ -358,18 +306,6 @@ proc read_names {file} {
         close $stream
     }
     return $names
-}
-
-# Held nets freed in the scratch block lose their special wires and are routed
-proc free_held {names} {
-    set block [ord::get_db_block]
-    foreach name $names {
-        set net [$block findNet $name]
-        foreach special [$net getSWires] {
-            odb::dbSWire_destroy $special
-        }
-        $net clearSpecial
-    }
 }
 
 # CHECK
@@ -477,8 +413,13 @@ proc check_boxes {names} {
 }
 
 # SCRATCH ROUTE
-# The scratch block holds the edited block's DEF. The nets without wires are routed with
-# the freed nets and the held nets near the given markers, and the rest are held.
+# The scratch block holds the edited block's DEF as the round found it. The nets to route
+# lose their wires, the joint nets are held as special wires, and the router's
+# incremental passes route the nets without wires around the rest.
+proc wire_key {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? "" : [$wire count]}]
+}
 if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -486,23 +427,24 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     }
     read_def $::env(TJB_ECO1_SCRATCH_DEF)
     set block [ord::get_db_block]
-    set margin [expr {[$block getDbUnitsPerMicron] * 6 / 100 * $::env(TJB_ECO1_ROUND)}]
-    set held [hold_wires [read_names $::env(TJB_ECO1_FREED)]]
-    set stream [open $::env(TJB_ECO1_MARKERS)]
-    set markers [read $stream]
-    close $stream
-    set near [nets_at_markers $markers $margin]
-    free_held $near
-    set stream [open $::env(TJB_ECO1_SCRATCH_FREED) w]
-    puts $stream [join $near "\n"]
-    close $stream
-    set free {}
+    set free [read_names $::env(TJB_ECO1_FREE)]
+    set held [hold_wires $free [read_names $::env(TJB_ECO1_SPECIAL)]]
+    set kept {}
+    set route {}
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend free [$net getName]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            dict set kept [$net getName] [wire_key $net]
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            if {![dict exists $free [$net getName]]} {
+                error "ECO1: [$net getName] has no wires but is not among the nets to route"
+            }
+            lappend route [$net getName]
         }
     }
-    puts "ECO1 scratch: [expr {$held - [llength $near]}] nets held, [llength $near] more freed at [llength $markers] markers, [llength $free] nets to route"
+    puts "ECO1 scratch: $held nets held as special wires, [dict size $kept] keep their wires, [llength $route] nets to route"
 
     # The edited block's global routes, whose clock nets keep to M4-M7, guide the route
     set guides {}
@@ -513,7 +455,7 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     close $stream
     set tech [[ord::get_db] getTech]
     set count 0
-    foreach name $free {
+    foreach name $route {
         if {![dict exists $guides $name]} {
             error "ECO1: $name has no global route"
         }
@@ -529,7 +471,10 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     }
     puts "ECO1 scratch: $count guides"
     set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route -output_drc $::env(TJB_ECO1_SCRATCH_DRC) -droute_end_iter 10 -verbose 1
+    # With wires in the block the router's first three passes are incremental: they route
+    # only the nets without wires. Its repair passes would rip up loaded nets, so the
+    # route ends after the third pass.
+    detailed_route -output_drc $::env(TJB_ECO1_SCRATCH_DRC) -droute_end_iter 2 -verbose 1
     set count [detailed_route_num_drvs]
     puts "ECO1 scratch: $count markers"
     set stream [open $::env(TJB_ECO1_SCRATCH_MARKERS) w]
@@ -538,11 +483,26 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     }
     close $stream
 
+    # The kept nets must come out of the route as they went in
+    set touched {}
+    dict for {name key} $kept {
+        if {[wire_key [$block findNet $name]] ne $key} {
+            lappend touched $name
+        }
+    }
+    if {[llength $touched] > 0} {
+        error "ECO1: the scratch route changed the wires of [llength $touched] kept nets: [lrange $touched 0 9]"
+    }
+
     # Wires of the routed nets
     set def [file rootname $::env(TJB_ECO1_WIRES)].def
     write_def $def
+    set patch_nets {}
+    foreach name $route {
+        dict set patch_nets $name 1
+    }
     set stream [open $::env(TJB_ECO1_WIRES) w]
-    foreach name $free {
+    foreach name $route {
         set net [$block findNet $name]
         if {[$net getWire] eq "NULL"} {
             error "ECO1: the scratch route left $name without wires"
@@ -551,6 +511,137 @@ if {[info exists ::env(TJB_ECO1_SCRATCH_DEF)]} {
     }
     close $stream
     exit
+}
+
+# Joint nets: a tile of the router's incremental passes (7 gcells from offsets 0, -2 and
+# -5) takes every pin that a wire of its net meets inside it, with only the pin's access
+# points inside the tile. A net whose M2 wire meets a pin's M2 shape in a tile that holds
+# none of the pin's access points would stop the route with DRT-1231 (run 14).
+# A point of a master, placed with its instance
+proc placed {inst x y} {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+        R0 { }
+        MX { set y [expr {[$master getHeight] - $y}] }
+        MY { set x [expr {[$master getWidth] - $x}] }
+        R180 {
+            set x [expr {[$master getWidth] - $x}]
+            set y [expr {[$master getHeight] - $y}]
+        }
+        default { error "ECO1: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]]
+}
+proc joint_nets {} {
+    set block [ord::get_db_block]
+    set gcell_grid [$block getGCellGrid]
+    if {$gcell_grid eq "NULL"} {
+        error "ECO1: the database has no gcell grid"
+    }
+    set grid {}
+    foreach lines [list [$gcell_grid getGridX] [$gcell_grid getGridY]] {
+        set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+        for {set index 2} {$index < [llength $lines] - 1} {incr index} {
+            if {[lindex $lines $index] - [lindex $lines $index-1] != $step} {
+                error "ECO1: the gcell grid is not uniform"
+            }
+        }
+        lappend grid [lindex $lines 0] $step
+    }
+    lassign $grid x0 dx y0 dy
+    set shapes {}
+    set joints 0
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        # The pins' M2 shapes, placed
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            set key [[$mterm getMaster] getName]/[$mterm getName]
+            if {![dict exists $shapes $key]} {
+                set rects {}
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        set layer [$box getTechLayer]
+                        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+                            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        }
+                    }
+                }
+                dict set shapes $key $rects
+            }
+            set rects [dict get $shapes $key]
+            if {$rects eq ""} {
+                continue
+            }
+            foreach rect $rects {
+                lassign $rect rx0 ry0 rx1 ry1
+                lassign [placed [$iterm getInst] $rx0 $ry0] ax ay
+                lassign [placed [$iterm getInst] $rx1 $ry1] bx by
+                lappend pins [list $iterm [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+            }
+        }
+        if {$pins eq ""} {
+            continue
+        }
+        set wires {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+                    lappend wires [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach pin $pins {
+            lassign $pin iterm px0 py0 px1 py1
+            set points {}
+            foreach point [$iterm getPrefAccessPoints] {
+                lassign [placed [$iterm getInst] {*}[$point getPoint]] x y
+                lappend points [list [expr {($x - $x0) / $dx}] [expr {($y - $y0) / $dy}]]
+            }
+            foreach rect $wires {
+                lassign $rect wx0 wy0 wx1 wy1
+                if {$wx1 <= $px0 || $wx0 >= $px1 || $wy1 <= $py0 || $wy0 >= $py1} {
+                    continue
+                }
+                set gx0 [expr {(max($wx0, $px0) - $x0) / $dx}]
+                set gy0 [expr {(max($wy0, $py0) - $y0) / $dy}]
+                set gx1 [expr {(min($wx1, $px1) - 1 - $x0) / $dx}]
+                set gy1 [expr {(min($wy1, $py1) - 1 - $y0) / $dy}]
+                set apart 0
+                foreach offset {0 -2 -5} {
+                    set served {}
+                    foreach point $points {
+                        lassign $point gx gy
+                        dict set served [list [expr {($gx - $offset) / 7}] [expr {($gy - $offset) / 7}]] 1
+                    }
+                    for {set tx [expr {($gx0 - $offset) / 7}]} {$tx <= ($gx1 - $offset) / 7} {incr tx} {
+                        for {set ty [expr {($gy0 - $offset) / 7}]} {$ty <= ($gy1 - $offset) / 7} {incr ty} {
+                            if {![dict exists $served [list $tx $ty]]} {
+                                set apart 1
+                            }
+                        }
+                    }
+                }
+                if {$apart} {
+                    incr joints
+                    dict set found [$net getName] 1
+                }
+            }
+        }
+    }
+    puts "ECO1: $joints pin joints on tile edges of the incremental passes, on [dict size $found] nets"
+    return [dict keys $found]
 }
 
 # ROUTE PROCESS
@@ -567,8 +658,6 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
         }
     }
     puts "ECO1: [llength $changed] nets to route"
-    set held_def $eco/14_eco1_held.def
-    write_def $held_def
     set stream [open $eco/14_eco1_guides.txt w]
     foreach net [$block getNets] {
         set guides {}
@@ -583,6 +672,10 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
         }
     }
     close $stream
+    set special {}
+    foreach name [joint_nets] {
+        dict set special $name 1
+    }
 
     # The checker's markers before the route are the release's, among them the false
     # markers that it reports at its own tile edges
@@ -599,22 +692,50 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
     }
     puts "ECO1: [dict size $before] markers of the checker before the route"
 
-    set freed {}
-    set markers {}
+    set free {}
+    foreach name $changed {
+        dict set free $name 1
+    }
+    set routed {}
     set clean 0
+    set retries 0
     for {set round 1} {$round <= 6 && !$clean} {incr round} {
-        set stream [open $eco/14_eco1_freed.txt w]
-        puts $stream [join [dict keys $freed] "\n"]
-        close $stream
-        set stream [open $eco/14_eco1_markers.txt w]
-        puts $stream $markers
-        close $stream
+        set def $eco/14_eco1_round.def
+        write_def $def
+        foreach {file names} [list $eco/14_eco1_free.txt $free $eco/14_eco1_special.txt $special] {
+            set stream [open $file w]
+            puts $stream [join [dict keys $names] "\n"]
+            close $stream
+        }
         set log $eco/logs/14_eco1_scratch_$round.log
-        if {[catch {exec env TJB_ECO1_ROUND=$round TJB_ECO1_SCRATCH_DEF=$held_def TJB_ECO1_GUIDES=$eco/14_eco1_guides.txt TJB_ECO1_FREED=$eco/14_eco1_freed.txt \
-                TJB_ECO1_MARKERS=$eco/14_eco1_markers.txt TJB_ECO1_SCRATCH_FREED=$eco/14_eco1_freed_$round.txt \
+        if {[catch {exec env TJB_ECO1_SCRATCH_DEF=$def TJB_ECO1_GUIDES=$eco/14_eco1_guides.txt \
+                TJB_ECO1_FREE=$eco/14_eco1_free.txt TJB_ECO1_SPECIAL=$eco/14_eco1_special.txt \
                 TJB_ECO1_WIRES=$eco/14_eco1_wires_$round.tcl TJB_ECO1_SCRATCH_DRC=$eco/reports/14_eco1_scratch_$round.rpt \
                 TJB_ECO1_SCRATCH_MARKERS=$eco/14_eco1_scratch_markers_$round.txt \
                 openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $log} message]} {
+            # A pin joint that the search did not find stops the route with DRT-1231; its
+            # net is held as special wires and the round starts again, at most five times
+            set stream [open $log]
+            set text [read $stream]
+            close $stream
+            set name ""
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text match pin]} {
+                set slash [string last / $pin]
+                foreach inst_name [list [string range $pin 0 $slash-1] [string map {\\ ""} [string range $pin 0 $slash-1]]] {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [$inst findITerm [string range $pin $slash+1 end]] ne "NULL"} {
+                        set name [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+                        break
+                    }
+                }
+            }
+            if {$retries < 5 && $name ne ""} {
+                puts "ECO1 round $round: DRT-1231 on $pin, so $name is held as special wires and the round starts again"
+                dict set special $name 1
+                incr retries
+                incr round -1
+                continue
+            }
             error "ECO1: scratch route $round failed (see $log)"
         }
         set stream [open $log]
@@ -624,46 +745,56 @@ if {[info exists ::env(TJB_ECO1_ROUTE_ODB)]} {
             }
         }
         close $stream
-        set freed [dict merge $freed [read_names $eco/14_eco1_freed_$round.txt]]
 
         # Wires into the edited block
-        set routed {}
+        set count 0
         set stream [open $eco/14_eco1_wires_$round.tcl]
         while {[gets $stream line] >= 0} {
             lassign $line name operations
             write_wire [$block findNet $name] $operations
             dict set routed $name 1
+            incr count
         }
         close $stream
 
-        # Markers for the next round: the router's own, and the checker's new ones that
-        # name a routed net
+        # Markers: the router's own, and the checker's new ones. Every net that one names
+        # is routed again in the next round.
         set stream [open $eco/14_eco1_scratch_markers_$round.txt]
-        set next [read $stream]
+        set markers [read $stream]
         close $stream
-        set new 0
+        set scratch_count [llength $markers]
         foreach marker [check_block $eco/14_eco1_check.odb $eco/reports/14_eco1_check_$round.rpt $boxes] {
-            if {[dict exists $before $marker]} {
-                continue
+            if {![dict exists $before $marker]} {
+                lappend markers $marker
             }
+        }
+        set free {}
+        foreach marker $markers {
             foreach name [lindex $marker 4] {
-                if {[dict exists $routed $name]} {
-                    lappend next $marker
-                    incr new
-                    break
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    dict set free $name 1
                 }
             }
         }
-        puts "ECO1 round $round: [dict size $routed] nets routed, [dict size $freed] of them freed, [llength $next] markers ($new new ones of the checker)"
-        if {[llength $next] == 0} {
+        puts "ECO1 round $round: $count nets routed, [llength $markers] markers ($scratch_count of the router, [expr {[llength $markers] - $scratch_count}] new ones of the checker), [dict size $free] nets named by them"
+        if {[llength $markers] == 0} {
             set clean 1
+        } elseif {[dict size $free] == 0} {
+            error "ECO1: markers that name no net to route (see $eco/reports/14_eco1_check_$round.rpt)"
         }
-        set markers [concat $markers $next]
+        foreach name [dict keys $free] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
     }
     if {!$clean} {
         error "ECO1: markers left after six rounds (see $eco/reports/14_eco1_check_[expr {$round - 1}].rpt)"
     }
-    puts "ECO1 route: [dict size $routed] nets routed again, [llength $changed] changed and [dict size $freed] freed, [expr {[clock seconds] - $start}] s"
+    file delete $eco/14_eco1_round.def
+    puts "ECO1 route: [dict size $routed] nets routed again, [llength $changed] of them changed, [expr {[clock seconds] - $start}] s"
     set stream [open $eco/14_eco1_routed_nets.txt w]
     puts $stream [join [lsort [dict keys $routed]] "\n"]
     close $stream
