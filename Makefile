@@ -420,6 +420,15 @@ own-checks-eco1:
 	$(MAKE) --no-print-directory own-checks CHECKS=build/checks-eco1 CHECK_ODB=$(ECO1)/final/tjb.odb \
 		CHECK_SYNTH_NETLIST=$(ECO1_FLOW)/results/1_synth.v CHECK_DESIGN=$(ECO1_SRC)/design.json
 
+# Test bench of the ECO 1 route stage on the flow's small gcd design, packed tight:
+# each seed puts buffers onto 12 nets, the stage routes the changed nets, and the
+# router's checker must then find no marker in the whole design, with at most twice
+# the changed nets routed again (tests/eco1_route)
+ECO1_ROUTE_SEEDS := 5 6 7 8 21 31 32 33
+.PHONY: eco1-route-test
+eco1-route-test:
+	tests/eco1_route/run.sh build/eco1_route_test $(ECO1_ROUTE_SEEDS)
+
 # ==============================================================================
 # RTL CHECKS AND CONTINUOUS INTEGRATION
 # ==============================================================================
