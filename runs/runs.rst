@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``), and run 17 that RTL again, from a clone of commit 286cabf. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``), run 17 that RTL again, from a clone of commit 286cabf, and run 18 that RTL from a clone of commit b3f7004, with the ECO's route stage of commit c572755. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +196,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router: 0 after detailed routing and after the ECO stage
      - 13,890
      - 17_new_machine.rst
+   * - 18
+     - 22
+     - ECO 1 route stage rewritten so that its rounds converge; its test bench on gcd (8 of 8 seeds pass, the previous stage fails one); release 1.0 rebuilt again through detailed routing; the new route stage not yet run on the full block
+     -
+     -
+     -
+     -
+     - router: 30,435, 5,305 and 3,967 markers after the release route's first three iterations
+     -
+     - 18_eco1_route_rounds.rst

@@ -36,14 +36,14 @@ Release 1.1 adds a damaged-event flag: bit 52 of every jet word of an event, its
 
 It is made as a placement ECO on release 1.0's final database, not a metal-only one, because the block has no spare cells. The release-1.0 RTL, tests and scripts are not edited: the RTL, model and test changes are the patches in `eco/eco1/`, which `make eco1-src` applies to a copy of the tree. `flow/eco1_patch.py` reads the new registers' cones off the patched netlist and the release's, and `flow/eco1.tcl` adds them to the database with every release-1.0 cell locked, puts the five new flops on the scan chains and the clock tree, and routes the changed nets with every other wire kept. `signoff/tjb_eco1.toml` signs the ECO off with the same locked limits and a `[frozen]` table whose start is release 1.0's final database.
 
-Status (run 16 on run 15's database, `runs/16_eco1.rst`, and run 17, `runs/17_new_machine.rst`):
+Status (run 16 on run 15's database, `runs/16_eco1.rst`, run 17, `runs/17_new_machine.rst`, and run 18, `runs/18_eco1_route_rounds.rst`):
 
 * Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol` and two bursts cut by a core reset in `reset_core`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
 * Route, run 16: the repair passes of an incremental route in the loaded block reached 0 markers in 2 hours 31 minutes, but ripped up 4,329 nets (591 routed on purpose, the rest around markers).
-* Route, run 17: the route stage was rewritten so that only the changed nets and the held nets at new markers are routed. The changed nets are routed in a scratch block in which every other routed net is held as special wires, their wires are copied back, and the router's checker reads the edited database afresh after each round (`flow/eco1.tcl`, specification, ECO 1, Routing and sign-off). A trial on run 17's routed database, before its release ECO stage, routed the 99 changed nets in round 1 with 10 markers left in the scratch block and 57 new markers of the checker, and freed 207 held nets for round 2, whose result is not recorded yet (`runs/17_new_machine.rst`).
+* Route, run 18: the route stage routes the changed nets in a scratch block read from the edited database's DEF, where the router's incremental passes keep every net that has wires and route only the nets without them, and ends before any repair pass. Nets with a pin joint on a tile edge of those passes are held as special wires. The wires are copied back, the router's checker reads the edited database afresh, and in each further round only the nets that a marker names are routed again (`flow/eco1.tcl`; specification, ECO 1, Routing and sign-off). The route of runs 17 and earlier sessions, with every other net held as special wires and held nets freed within a growing margin of all markers, stopped `make signoff` with markers left after six rounds. `make eco1-route-test` runs the stage on eight edits of a small design: all pass in 2 to 4 rounds with at most 30 nets routed again for 22 to 24 changed ones, and the previous route fails it (276 nets routed again for 22 changed). The new stage has not yet run on the full block (run 18 ran out of time while its rebuild of release 1.0 was routing).
 * Sign-off in part, on run 16's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
-* Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750), and the new route has not yet run on release 1.0's final database. Release 1.1 is not signed off.
-* Not run yet: the new route on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 rebuilt release 1.0 on a new machine to its final database and GDS (setup +8.8 ps at SS, hold +4.2 ps at FF after the ECO stage), with no sign-off run yet (`runs/17_new_machine.rst`).
+* Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750), and the route stage of run 18 has not yet run on the full block. Release 1.1 is not signed off.
+* Not run yet: the new route stage on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 rebuilt release 1.0 on a new machine to its final database and GDS (setup +8.8 ps at SS, hold +4.2 ps at FF after the ECO stage), with no sign-off run yet (`runs/17_new_machine.rst`); run 18 rebuilt it again through detailed routing only.
 
 ## RTL freeze
 
@@ -87,7 +87,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants` and the same checks of `signoff/tjb_eco1.toml` on ECO 1's patched copy of the tree, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. With the ECO's function checks it took 23 minutes 40 seconds in a clean clone of commit 773ae09 with an empty HOME, four flow threads and two sign-off jobs for each function step, beside a detailed route (runs/16). Before them it took 19 minutes 28 seconds in a clean clone of commit 6b55b42 with an empty HOME, four flow threads and three sign-off jobs, beside run 15's detailed route (`runs/15_ci_excerpt.txt`; 21 minutes on commit 3c885da with the default settings on an idle machine, `runs/13_ci_excerpt.txt`).
+It compares the test cases with what the generator writes, runs the model's unit tests, lints the RTL at 22, 24 and 28 lanes, runs `signoff run signoff/tjb.toml --only lock,design,bench,coverage,mutants` and the same checks of `signoff/tjb_eco1.toml` on ECO 1's patched copy of the tree, runs the flow through placement with repair, runs `signoff run --early` on the placed database, and holds it to the floorplan and scan targets. The function checks run beside the flow. On commit faaf0a8 it took 34 minutes 45 seconds in a clean clone with an empty HOME and four flow threads, beside a detailed route (`runs/18_eco1_route_rounds.rst`). With the ECO's function checks it first took 23 minutes 40 seconds in a clean clone of commit 773ae09 with an empty HOME, four flow threads and two sign-off jobs for each function step, beside a detailed route (runs/16). Before them it took 19 minutes 28 seconds in a clean clone of commit 6b55b42 with an empty HOME, four flow threads and three sign-off jobs, beside run 15's detailed route (`runs/15_ci_excerpt.txt`; 21 minutes on commit 3c885da with the default settings on an idle machine, `runs/13_ci_excerpt.txt`).
 
 | Target | What it builds |
 |---|---|
@@ -99,6 +99,7 @@ It compares the test cases with what the generator writes, runs the model's unit
 | `make eco1-src`, `eco1-synth`, `eco1-edit`, `eco1`, `eco1-gds`, `eco1-image` | ECO 1 (release 1.1): the patched copy of the tree under `build/eco1/src/`, its synthesis, the edited and the routed database, the GDS and the picture under `build/eco1/` |
 | `make views-eco1`, `own-checks-eco1` | the hand-off views of the ECO's database under `build/eco1/views/`, and the own checks on it |
 | `make drc-windows-eco1` | the sign-off's DRC check alone on the ECO's GDS with twelve seeds (three runs at a time, two cores each, into `build/signoff/eco1_drc/`), then `scripts/drc_windows.py`, which names each seed's windows and fails when a window whose clip holds layout was drawn by none |
+| `make eco1-route-test` | the test bench of ECO 1's route stage (`tests/eco1_route`): the flow's gcd design on asap7 with buffers put onto 12 nets for each of eight seeds, routed by the stage; each seed must end with no marker of the router's checker and at most twice the changed nets routed again (about ten minutes, 16 threads) |
 | `make signoff` | every stage that changed and ECO 1's GDS and picture, then the whole `signoff run signoff/tjb.toml` into `build/signoff/full`, `make own-checks`, `signoff run signoff/tjb_eco1.toml` into `build/signoff/eco1` and `make own-checks-eco1`, one after the other |
 | `make check-floorplan` | floorplan, keep-out, pin, macro, chain and layer targets on the placed database |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, L utilization, clock reports, slice check (`doc/checks.rst`) |
