@@ -42,7 +42,12 @@ The path that restarts a round after a DRT-1231 that the joint search missed was
 Full block
 ----------
 
-The new stage has not run on the full block yet. Release 1.0's rebuild (eight threads, from 16:01) was slower than run 17's while the test bench and the CI trial ran beside it: its detailed route left 30,435, 5,305 and 3,967 markers after its first three iterations, the same counts as run 17, and was in its fourth iteration when this record was written, five hours after the start. A trial of the new stage on that routed database, standing in for release 1.0's final database as in run 17, is set to start when the route ends, with the release's ECO stage stopped to leave it the memory. Until it has run, the stage's time, memory and nets rerouted on the full block are not known.
+The new stage has not run on the full block yet. Release 1.0's rebuild (eight threads, from 16:01) was slower than run 17's while the test bench and the CI trial ran beside it: its detailed route left 30,435, 5,305 and 3,967 markers after its first three iterations, the same counts as run 17, and was in its fourth iteration when this record was written, five hours after the start. A trial of the new stage on that routed database, standing in for release 1.0's final database as in run 17, was set to start when the route ended, with the release's ECO stage stopped to leave it the memory, but the end of the session stops it. Until the stage has run, its time, memory and nets rerouted on the full block are not known. The trial's steps, in a second clone whose ``build/flow`` holds only what they need:
+
+* ``11_drt.odb`` copied as ``build/flow/final/tjb.odb``, the flow's ``objects/vars.tcl`` copied, and ``build/flow/final/tjb.v`` written from that database with ``write_verilog``;
+* ``build/eco1`` copied from the release clone after ``make eco1-synth``;
+* the edit stage's setup margin set to 0 in the clone only, because the routed database's setup slack (+2.4 ps in run 17) is below the stage's 5 ps margin and the repair then stops on a locked cell (ODB-0370);
+* ``flow/eco1_patch.py`` and the edit and route stages run by hand with the environment that the Makefile's ``eco1-edit`` and ``eco1`` rules give.
 
 CI
 --
