@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``), run 17 that RTL again, from a clone of commit 286cabf, and run 18 that RTL from a clone of commit b3f7004, with the ECO's route stage of commit c572755. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
+Every run that decided something. Runs 01 and 02 used the RTL before commit c133cea, run 03 commit 44df13c, runs 04 to 07 commit 396fe09, runs 08 and 10 the RTL of commit 1585f32, and runs 09, 11 to 15 and the 28-lane replay that of commit 6fbe797. Run 16 uses that RTL with the patches of ECO 1 (``eco/eco1``), run 17 that RTL again, from a clone of commit 286cabf, run 18 that RTL from a clone of commit b3f7004, with the ECO's route stage of commit c572755, and run 19 that RTL and the ECO's patches from the same clone moved to commit bc386f3. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, ideal clocks before the clock tree. Hold before the clock tree is not meaningful and is shown only for the record.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +206,13 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - router: 30,435, 5,305 and 3,967 markers after the release route's first three iterations
      -
      - 18_eco1_route_rounds.rst
+   * - 19
+     - 22
+     - release 1.0's detailed route again (0 markers, 4 h 16 min); trial of ECO 1's new route stage on the routed database (99 changed nets, 1,462 joint nets held as special wires), stopped in round 1's first incremental pass
+     - +2.4 extracted, on the routed database before the ECO stage
+     - 0
+     - 22.4 / 2.9 (SS / FF, extracted, routed database)
+     - 0
+     - router: 30,435, 5,305, 3,967, 139 and 0 markers in release 1.0's route
+     -
+     - 19_eco1_route_full_block.rst
