@@ -1,7 +1,7 @@
 Run 19: ECO 1's route stage on the full block, first round
 =========================================================
 
-Run 19 started ``make signoff SIGNOFF_ARGS=--record`` (eight threads) in the clone of run 18, moved to commit bc386f3, whose build folder still held release 1.0's stages through global routing. The stamps of those stages were unchanged, so the run began at detailed routing. Once the routed database was written, a trial of the ECO's route stage (``flow/eco1.tcl`` of commit bc386f3) ran on it, with the routed database standing in for release 1.0's final database as in run 17. Neither the release nor the ECO is signed off by this run, and the route stage had not finished its first round when this record was written.
+Run 19 started ``make signoff SIGNOFF_ARGS=--record`` (eight threads) in the clone of run 18, moved to commit bc386f3, whose build folder still held release 1.0's stages through global routing. The stamps of those stages were unchanged, so the run began at detailed routing. Once the routed database was written, a trial of the ECO's route stage (``flow/eco1.tcl`` of commit bc386f3) ran on it, with the routed database standing in for release 1.0's final database as in run 17. Neither the release nor the ECO is signed off by this run, and the route stage had not finished the first pass of its first round when this record was written.
 
 Release 1.0's detailed route
 ----------------------------
@@ -34,13 +34,23 @@ The joint search holds 1,462 nets as special wires, about three times the 496 of
     ECO1 scratch: 1462 nets held as special wires, 86092 keep their wires, 99 nets to route
     ECO1 scratch: 1767 guides
 
-The router's pin access over the whole block took 11 min 30 s on 14 threads, for its first 7 minutes beside the release's ECO stage. Its first incremental pass reports its progress over the tiles of the whole die, as the release's route does: it was at 20% after 10 minutes, with 0 markers so far and 24.1 GB, when this record was written, so the pass would take close to an hour. If the two further passes take as long, a round takes about three hours. Whether the rounds converge on the full block, the nets rerouted against the goal of at most 1,750, and the stage's time are not known yet. The end of the session stops the trial.
+The router's pin access over the whole block took 11 min 30 s on 14 threads, for its first 7 minutes beside the release's ECO stage. Its first incremental pass reports its progress over the tiles of the whole die, as the release's route does: its log read::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:10:09, memory = 24098.44 (MB).
+    Completing 50% with 861 violations.
+    elapsed time = 00:23:14, memory = 25668.58 (MB).
+    Completing 70% with 1413 violations.
+    elapsed time = 00:31:04, memory = 28692.74 (MB).
+
+The pass would take about 45 minutes on 14 threads. If the two further passes take as long, a round takes over two hours. With 99 nets to route, the pass had already counted 1,413 markers; the router writes its marker report only at the end of the route, so where they lie and which nets they name is not known. Every net that they name loses its wires in the next round, so a count of that size could take the nets rerouted far beyond the goal of at most 1,750. Whether the rounds converge on the full block, the nets rerouted against the goal of at most 1,750, and the stage's time are not known yet. The end of the session stops the trial.
 
 What the first round shows
 --------------------------
 
-* The route stage reads the full block, searches the joints and starts the scratch route without error: no DRT-1231 during pin access, and no kept net without wires.
-* The scratch route's time is the open risk. The first incremental pass over the loaded block runs at about the pace of a pass of the release's own detailed route, although it has only 99 nets to route. At that pace and up to six rounds of three passes, the stage could take up to 18 hours on this machine, beyond what ``make signoff`` can spend on a metal-sized ECO; a route that works only on the tiles around the nets to route would be needed. This is an estimate from one pass in progress, not a measured figure.
+* The route stage reads the full block, searches the joints and starts the scratch route without error: no DRT-1231 by 70% of the first pass, and no kept net without wires.
+* The scratch router counts markers on the full block, about 1,400 by 70% of its first pass, where the test bench's rounds had a few. Their cause is not known; the scratch report of a finished round would show it.
+* The scratch route's time is the open risk. The first incremental pass over the loaded block runs at about the pace of a pass of the release's own detailed route, although it has only 99 nets to route. At that pace and up to six rounds of three passes, the stage could take up to 14 hours on this machine, beyond what ``make signoff`` can spend on a metal-sized ECO; a route that works only on the tiles around the nets to route would be needed. This is an estimate from one pass in progress, not a measured figure.
 
 Not run
 -------

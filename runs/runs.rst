@@ -208,7 +208,7 @@ Every run that decided something. Runs 01 and 02 used the RTL before commit c133
      - 18_eco1_route_rounds.rst
    * - 19
      - 22
-     - release 1.0's detailed route again (0 markers, 4 h 16 min); trial of ECO 1's new route stage on the routed database (99 changed nets, 1,462 joint nets held as special wires), stopped in round 1's first incremental pass
+     - release 1.0's detailed route again (0 markers, 4 h 16 min); trial of ECO 1's new route stage on the routed database (99 changed nets, 1,462 joint nets held as special wires), stopped at 70% of round 1's first incremental pass with 1,413 scratch markers counted
      - +2.4 extracted, on the routed database before the ECO stage
      - 0
      - 22.4 / 2.9 (SS / FF, extracted, routed database)

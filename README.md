@@ -40,9 +40,9 @@ Status (run 16 on run 15's database, `runs/16_eco1.rst`, run 17, `runs/17_new_ma
 
 * Done: the function checks on the patched copy pass (design, bench with the flag cases in `protocol` and two bursts cut by a core reset in `reset_core`, coverage, mutants 27 of 30 and 19 of 20), and the edited database's netlist is proved equal to the patched RTL's synthesis by the sign-off's `equiv` check. The ECO adds 67 cells (58 copied gates, five scan flops, four hold buffers) and removes one tie cell, and no release-1.0 cell moves. `make ci` runs the ECO's function checks too (7 of 7 steps passed in 23 minutes 40 seconds in a fresh clone beside a detailed route).
 * Route, run 16: the repair passes of an incremental route in the loaded block reached 0 markers in 2 hours 31 minutes, but ripped up 4,329 nets (591 routed on purpose, the rest around markers).
-* Route: the route stage routes the changed nets in a scratch block read from the edited database's DEF, where the router's incremental passes keep every net that has wires and route only the nets without them, and ends before any repair pass. Nets with a pin joint on a tile edge of those passes are held as special wires. The wires are copied back, the router's checker reads the edited database afresh, and in each further round only the nets that a marker names are routed again (`flow/eco1.tcl`; specification, ECO 1, Routing and sign-off). `make eco1-route-test` runs the stage on eight edits of a small design: all pass in 2 to 4 rounds with at most 30 nets routed again for 22 to 24 changed ones (run 18). On the full block (run 19, a trial on a routed release-1.0 database, 14 threads) the stage found 99 nets to route and held 1,462 joint nets as special wires; the scratch router's pin access took 11 min 30 s, and its first incremental pass, which runs over every tile of the die, was at 20% after 10 minutes when the run was stopped, so one round may take about three hours.
+* Route: the route stage routes the changed nets in a scratch block read from the edited database's DEF, where the router's incremental passes keep every net that has wires and route only the nets without them, and ends before any repair pass. Nets with a pin joint on a tile edge of those passes are held as special wires. The wires are copied back, the router's checker reads the edited database afresh, and in each further round only the nets that a marker names are routed again (`flow/eco1.tcl`; specification, ECO 1, Routing and sign-off). `make eco1-route-test` runs the stage on eight edits of a small design: all pass in 2 to 4 rounds with at most 30 nets routed again for 22 to 24 changed ones (run 18). On the full block (run 19, a trial on a routed release-1.0 database, 14 threads) the stage found 99 nets to route and held 1,462 joint nets as special wires; the scratch router's pin access took 11 min 30 s, and its first incremental pass, which runs over every tile of the die, reached 70% after 31 minutes with 1,413 markers counted, whose cause is not known; a round may take over two hours.
 * Sign-off in part, on run 16's final database: frozen, equiv, structure, routing, corners, parasitics, slack, clocks and electrical pass. Setup at SS / TT / FF is +5.1 / +221.2 / +325.7 ps (release 1.0: +12.4 / +220.7 / +325.2) and hold +23.1 / +11.8 / +2.4 ps (+23.3 / +12.0 / +3.6). `make views-eco1` passed, with bit 52 timed from `clk` in every view, and `make own-checks-eco1` passed (scan shift through the chains with the new flops, four-state simulation).
-* Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750). The route stage has not finished a round on the full block, so whether its rounds converge there, and its nets rerouted and time, are not known; at about three hours a round, `make signoff` may spend up to 18 hours in it. Release 1.1 is not signed off.
+* Open: run 16's database misses the ECO's own goal on nets rerouted (4,329 against at most 1,750). The route stage has not finished a round on the full block, so whether its rounds converge there, and its nets rerouted and time, are not known; at over two hours a round, `make signoff` may spend up to 14 hours in it, and the first pass's markers may take the nets rerouted past the goal. Release 1.1 is not signed off.
 * Not run yet: the new route stage on release 1.0's database, the ECO's whole sign-off run and its `--release` run, the DRC windows with further seeds (`make drc-windows-eco1`), and the rebuild of both releases from a fresh clone in one `make signoff`. Run 17 rebuilt release 1.0 on a new machine to its final database and GDS (setup +8.8 ps at SS, hold +4.2 ps at FF after the ECO stage), with no sign-off run yet (`runs/17_new_machine.rst`); runs 18 and 19 rebuilt it again through detailed routing only (run 19: 0 markers in 4 hours 16 minutes on eight threads).
 
 ## RTL freeze
